@@ -292,7 +292,8 @@ written in full, even where its REs reach the grid after the next tick.
 
 Early packets are dropped and counted in ``EARLY_PACKETS``. Late packets are
 dropped, counted in ``LATE_PACKETS``, and reported on the report stream as late
-data with the PRBs of all their sections.
+data with the PRBs of all their sections, whether the frame ends good or bad.
+Early and late packets count in neither ``FRAMES_GOOD`` nor ``FRAMES_BAD``.
 
 Flow table and sequence numbers
 -------------------------------
@@ -633,7 +634,8 @@ Partition registers, at offsets from the partition's base:
      - ``DISCARDS``
      - RO
      - 0
-     - Frames discarded whole while the port was disabled, closed or in reset.
+     - Frames discarded whole: while the port is disabled, before the grid
+       clear has ended, or after a reset up to the next frame start.
    * - 0x200 + 8e
      - ``FLOW_ENTRY``
      - RW

@@ -1,0 +1,958 @@
+Firecrest-FHRX plan
+===================
+
+Firecrest-FHRX is the eCPRI fronthaul uplink receiver of the DU baseband
+accelerator. Eight port partitions each take the stream of one 10GbE MAC, parse
+the O-RAN U-plane frames, check each flow's sequence number and receive window,
+and expand block floating point to 16-bit I/Q at one RE per core cycle. The top
+writes the REs into a grid of sixteen SRAM banks, tracks which PRBs of each
+symbol have arrived, reports late and lost data, and returns REs to the L1
+engines through a drain port at two REs per cycle.
+
+The block is built in ASAP7 at a 1.0 GHz core clock. Figures are at SS, 0.63 V,
+100 C unless stated. Ports, registers and what is seen at them are specified in
+Firecrest-FHRX interface, and this plan does not repeat them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Sizing parameter
+   * - Port partition
+     - ``fhrx_port``
+     - ``u_port0`` to ``u_port7`` in ``fhrx``
+     - 23,000 each
+     - ``FLOW_ENTRIES``
+   * - Top
+     - ``fhrx``
+     - one
+     - 18,000 of its own, 8 x 23,000 + 18,000 = 202,000 in all
+     - none
+
+The partition is hardened once and placed eight times. The top instantiates it
+without a parameter override, so ``FLOW_ENTRIES`` comes from ``fhrx_pkg``.
+
+``FLOW_ENTRIES`` moves the partition's size more than anything else. We plan 32
+entries and accept any depth from 16 to 64. F1 compares all entries in parallel
+and F2 selects one, so a deeper table costs area and a wider F2 mux but no
+throughput. The final depth is set after the first synthesis, from the
+partition's cell area against the floorplan below. All cell counts and cell
+areas in this plan are estimates that the first synthesis replaces.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Setup uncertainty (3%)
+     - Hold uncertainty
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1.000 ns
+     - func
+     - 30 ps
+     - 10 ps
+   * - ``cfg_clk``
+     - divide-by-2 of ``core_clk`` in ``fhrx_clocks``
+     - 2.000 ns
+     - func
+     - 60 ps
+     - 10 ps
+   * - ``cfg_clk_out``
+     - ``cfg_clk`` forwarded to the output port
+     - 2.000 ns
+     - func
+     - 60 ps
+     - 10 ps
+   * - ``rx_clk0`` to ``rx_clk7``
+     - ports, ``rx_clk`` on the partition
+     - 6.400 ns
+     - func
+     - 192 ps
+     - 10 ps
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 5.000 ns
+     - shift
+     - 150 ps
+     - 10 ps
+
+Both modes are closed on one layout. In func, ``scan_mode`` and ``scan_en`` are
+0. In shift, both are 1 and ``scan_clk`` clocks all domains. ``scan_mode`` is
+held constant in the constraints of each mode. ``scan_en`` is held at 0 in func
+and stays a timed input in shift, so that the capture cycles between shifts are
+covered as well.
+
+A test clock mux (``fhrx_clock_mux``) stands at the root of each domain at the
+top: one for ``core_clk`` ahead of the divider, one for ``cfg_clk`` behind the
+divider, and one for each ``rx_clk`` ahead of its partition, ten in all. A
+partition therefore sees ``scan_clk`` on its ``core_clk`` and ``rx_clk`` pins in
+shift mode. It has no divider and no ``cfg_clk`` of its own.
+
+The divider is a single flop on ``core_clk``. Its phase is fixed by its reset,
+so ``cfg_clk`` is synchronous to ``core_clk`` and the paths between them are
+timed as ordinary 2:1 paths. In the worst alignment both directions get one core
+period for setup, and hold is checked on the shared edge. ``cfg_clk_out`` is
+driven from the ``cfg_clk`` tree at about the insertion delay of the register
+flops, and the AXI4-Lite ports are timed against it, so the master outside runs
+on the clock we give it.
+
+The eight ``rx_clk`` domains are asynchronous to each other and to everything
+else. They meet ``core_clk`` only in each partition's input FIFO.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Synchronized in
+   * - ``core_rst_n``
+     - ``core_clk``
+     - the top and each partition
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - the top
+   * - ``rx_rst_n0`` to ``rx_rst_n7``
+     - ``rx_clk`` of that port
+     - its partition
+
+Each synchronizer (``fhrx_reset_sync``) has two stages with an asynchronous
+clear, followed by two plain flops. Only the plain flops drive the domain's
+resets, and all other flops of the domain use a synchronous reset, because
+the ASAP7 scan flops have no asynchronous reset. An assertion therefore reaches
+all flops of a domain on one clock edge, just like a release, and both are
+timed paths. Without the plain flops an assertion could reach two ends of a 2:1
+register path on different edges and make a false register write. A partition
+synchronizes its ``core_rst_n`` and ``rx_rst_n`` itself, and the top passes
+them through from its ports.
+
+The divider's synchronous reset is asserted only while ``core_rst_n`` and
+``cfg_rst_n`` are both asserted, each synchronized into ``core_clk``. A reset of
+either domain alone therefore leaves ``cfg_clk`` and ``cfg_clk_out`` running. A
+core-in-reset flag is synchronized into ``cfg_clk`` with ``fhrx_sync``, and the
+register bridge uses it to answer core-side accesses with SLVERR.
+
+A reset of either side of a port's input FIFO resets both pointers. Each side's
+reset is synchronized into the other domain and held there until both sides are
+in reset. After a core reset the top writes the zero codeword to all addresses of
+the sixteen banks in parallel, which takes 2,048 cycles. ``re_grid_ready`` then
+rises at all partitions, and the drain and the crossbar take no transfer before
+it.
+
+Partition pipeline
+------------------
+
+Each partition is a straight pipeline from the MAC to its grid writes and
+tracker events.
+
+#. ``port_cdc`` registers the MAC beats on ``rx_clk`` and writes them, with
+   keep, last and user, into an asynchronous FIFO with Gray-coded pointers that
+   is read on ``core_clk``.
+#. ``port_parse`` checks the Ethernet header with an optional VLAN tag, the
+   eCPRI common header and the O-RAN application and section headers. It sends
+   header, section, payload and frame-end records to ``port_flow``, and drops
+   and counts frames that are not IQ data.
+#. ``port_flow`` holds the flow table, checks sequence and receive window, and
+   turns accepted frames into a token stream for ``port_unpack``.
+#. ``port_unpack`` is the bit gearbox from bytes to one RE (two mantissas of 8
+   to 16 bits) per cycle, taking the exponent byte at the start of each PRB. It
+   is the hardest unit and is written first.
+#. ``port_bfp`` shifts each mantissa by its PRB's exponent and saturates it to
+   16 bits.
+#. ``port_out`` maps each RE to bank and address, adds the SEC-DED check bits
+   (32 data and 7 check bits), holds the output register toward the crossbar,
+   builds each frame's PRB mask and sends the events.
+#. ``port_regs`` holds the counters and answers the register bus on
+   ``core_clk``.
+
+Flow-table pipeline
+~~~~~~~~~~~~~~~~~~~
+
+``port_flow`` receives from ``port_parse``, in frame order, one header record
+per frame (eAxC ID, sequence number, E bit and subsequence, frame, subframe,
+slot and symbol), the section records (startPrbu, numPrbu, width), the payload,
+and a frame-end record with the frame's status (good, or bad, malformed or
+truncated). The records move through four stages, F0 to F3, under one
+valid/ready handshake. When ``port_unpack`` behind F3 is not ready, the whole
+pipeline holds.
+
+- F0 registers the header fields.
+- F1 compares the eAxC ID with the key of each enabled entry and registers the
+  hit vector.
+- F2 priority-encodes the hit vector (the lowest index wins), reads that entry's
+  stream and expected sequence, and registers them. When the update U below
+  writes the same entry in the same cycle, F2 takes U's new value instead of
+  the table's. This is the bypass.
+- F3 makes the decision. The sequence difference d = (seq - expected) mod 256 is
+  0 for a frame in order, 1 to 127 for a gap (counted, and the frame accepted)
+  and 128 to 255 for a frame that is dropped. The frame's symbol k is then
+  compared with the accepting symbol a. The frame is on time if k = a, late if
+  (a - k) mod M lies from 1 to M/2 - 1, and early otherwise. F3 keeps the
+  frame's record (entry index, seq, whether it passed the sequence check, and
+  on time, late or early) until the frame's end record has passed F3.
+
+U, the expected-sequence update, is made in the cycle in which a frame's end
+record leaves F3 with status good, if that frame passed the sequence check (d
+from 0 to 127). It writes expected[index] = seq + 1 in one cycle as a registered
+write. Reads see it from the next cycle, and F2 sees it in the same cycle
+through the bypass.
+
+A register write to an entry's key, stream, enable or ``FLOW_SEQ`` changes the
+table at once, and F1 and F2 see it from the next cycle. When a register write
+and U hit the same entry in one cycle, the register write wins. Each frame
+carries a written-by-software flag from its F2 read to its U. The flag is set
+when a register write hits the frame's entry index, and a frame with the flag
+set makes no U.
+
+The header of the next frame can follow a frame-end record one cycle later, so
+frame B's F2 read can fall in the cycle of frame A's U. The bypass is there for
+this case. The pipeline has no other stall and no other bypass. The flow-table
+model in Firecrest-FHRX reference models follows the same stages.
+
+Token stream
+~~~~~~~~~~~~
+
+``port_flow`` hands accepted frames to ``port_unpack`` as tokens, one per cycle
+under ``tok_valid`` and ``tok_ready``, in frame order. The kinds are those of
+``token_kind_t`` in ``fhrx_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Used by
+     - Meaning
+   * - ``tok_kind``
+     - 3
+     - all
+     - ``TOK_SECTION``, ``TOK_DATA``, ``TOK_END`` or ``TOK_CLOSE``
+   * - ``tok_data``
+     - 64
+     - ``TOK_DATA``
+     - payload bytes, the first byte in bits 7:0
+   * - ``tok_bytes``
+     - 4
+     - ``TOK_DATA``
+     - valid bytes, 1 to 8, always the low ones
+   * - ``tok_stream``
+     - 4
+     - ``TOK_SECTION``
+     - the frame's stream
+   * - ``tok_tag``
+     - 8
+     - ``TOK_SECTION``, ``TOK_END``, ``TOK_CLOSE``
+     - the frame's symbol tag, or the tag to close
+   * - ``tok_prb_first``, ``tok_prb_count``, ``tok_width``
+     - 7, 7, 5
+     - ``TOK_SECTION``
+     - startPrbu, numPrbu (1 to 85) and mantissa width (8 to 16)
+   * - ``tok_late``
+     - 1
+     - ``TOK_SECTION``, ``TOK_END``
+     - the frame is late
+   * - ``tok_good``
+     - 1
+     - ``TOK_END``
+     - 1 for a good frame (commit), 0 for bad, malformed or truncated (invalidate)
+
+Only frames that pass the flow lookup and the sequence check and are on time or
+late produce tokens. Early, dropped, unknown-flow and non-IQ frames produce none,
+and neither does a frame that is malformed before its first section. An on-time
+frame gives a ``TOK_SECTION``, then the section's numPrbu x (1 + 3w) bytes as
+``TOK_DATA``, then the next section in the same way, and finally ``TOK_END``.
+A truncated or malformed frame can stop in the middle of a section. Its
+``TOK_END`` (with ``tok_good`` = 0) then follows at once, and ``port_unpack``
+drops the partial PRB. A late frame gives its ``TOK_SECTION`` tokens and its
+``TOK_END``, all with ``tok_late`` set, and no data.
+
+At the tick that makes a the accepting symbol, ``port_flow`` inserts
+``TOK_CLOSE`` for a - 1. It goes behind all tokens of frames that F3 decided
+for a - 1 and ahead of the tokens of frames decided after the tick.
+
+Writes, events and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``port_out`` builds each frame's 88-bit PRB mask from its ``TOK_SECTION``
+tokens. At ``TOK_END`` it sends one event with the frame's tag and stream:
+``EV_LATE`` for a late frame, ``EV_COMMIT`` for a good one and
+``EV_INVALIDATE`` otherwise. ``TOK_CLOSE`` becomes ``EV_CLOSE`` with the tag,
+stream 0 and an empty mask. Because the mask is committed or invalidated only
+after the frame's last beat, a bad frame with several sections leaves none of
+its sections marked received.
+
+A partition holds ``RE_CREDITS`` = 8 write credits. It sends a write only while
+it holds a credit, and the crossbar returns the credit when it grants that write
+at its bank. An event waits until all eight credits are home, so all earlier
+writes of the partition have been granted before the tracker sees the event. This
+keeps commits and close markers behind their data.
+
+Eight credits cover the credit loop. A write leaves the output register in cycle
+1 and is granted in cycle 4 (see `Latency`_). The credit is registered in the
+spine in cycle 5 and can be spent on the write of cycle 6, so a credit is away
+for 5 cycles. Eight credits keep one write per cycle going without contention,
+with 3 to spare for short waits at a busy bank. Without contention an event
+waits at most those 5 cycles behind the frame's last write. The smallest frame,
+one PRB of 8-bit mantissas padded to the Ethernet minimum, takes about 67 core
+cycles on the wire at 10 Gb/s, against about 12 + 5 = 17 cycles for its writes
+and the wait.
+
+Frame start and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``re_grid_ready`` is low, a partition discards MAC beats, and after it
+rises the partition takes nothing before the first frame start. The input FIFO
+is written at the MAC rate of 1.25 bytes per core cycle. At one RE per cycle the
+partition reads at least 2.08 bytes per cycle (8-bit mantissas, 25 bytes per 12
+REs), so the FIFO fills only while the crossbar withholds credits. When it
+overflows, the frame in flight ends as truncated, which gives ``TOK_END`` with
+``tok_good`` = 0 and an invalidate of its mask, and beats are discarded up to
+the next frame start.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``fhrx_clocks``
+     - Divider, the ten test clock muxes, the reset synchronizers of the top and
+       the ``cfg_clk_out`` driver.
+   * - ``fhrx_regs``
+     - AXI4-Lite slave and configuration registers on ``cfg_clk``, and the bridge
+       to the ``core_clk`` register bus of the partitions and the core-side
+       registers.
+   * - ``fhrx_sym``
+     - Capture of the symbol timing bus, the symbol number and the tick.
+   * - ``grid_xbar``
+     - One input queue per partition, one arbiter per bank (the drain first, then
+       round robin over the partitions), the 8:1 write mux and the credit
+       return.
+   * - ``grid_bank`` x 16
+     - Wrapper of ``fakeram7_2048x39`` with the read register beside its pins.
+   * - ``fhrx_drain``
+     - Request check, two reads per cycle, SEC-DED correction and the drain
+       output register.
+   * - ``fhrx_tracker``
+     - Slot owners and states, per-PRB bitmaps, close-marker counts and the
+       report stream.
+
+An input queue keeps up to four writes in flight to different banks. The write
+data is registered in the bank pair's channel at grant, and entries retire out
+of order, so a partition keeps one write per cycle going while its banks are
+free. ``fhrx_sym`` takes three cycles from ``sym_valid`` to the tick. The last
+of its three registers is a copy in the spine beside each partition and beside
+the tracker, so the tick arrives everywhere in the same cycle.
+
+The tracker holds one bit per slot, stream and PRB (2 x 16 x 88 = 2,816 flops)
+and reports them as 22 groups of 4 PRBs. It takes one event per partition per
+cycle, eight in all. Commits set bits, invalidates clear them, and an invalidate
+wins over a commit of the same PRB in the same cycle. Writes and events
+carry their symbol tags, and the top keeps each slot's owner and state. Writes
+and commits whose tag does not own an open slot are dropped. A late event
+is reported as late data whenever it arrives, whatever state its slot is in.
+
+The simulation model of the bank replaces the word on a write. The kit's model
+ORs the new data into the old word and is not used.
+
+Grid
+----
+
+Two symbol slots of 16 streams at 85 PRBs need 2 x 16 x 85 x 12 = 32,640 words,
+and the sixteen banks of 2,048 words hold 32,768. For stream s and RE index
+n = 12 x PRB + RE, the bank is (n + s) mod 16 and the address is {slot, stream,
+n[9:4]}, which is slot x 1024 + s x 64 + floor(n / 16). For example, RE 5 of PRB
+10 of stream 3 in slot 1 has n = 125, so it lies in bank (125 + 3) mod 16 = 0 at
+address 1024 + 192 + 7 = 1223. The two REs of a drain beat (n even and n + 1)
+always lie in different banks, and one stream's writes rotate over all sixteen.
+
+A 10 Gb/s port delivers 1.25 bytes per core cycle. With 8-bit mantissas a PRB is
+25 bytes for 12 REs, so one port carries at most 1.25 x 12 / 25 = 0.6 RE per
+cycle. Eight ports give 4.8 writes per cycle, and the drain adds 2 reads, so the
+sixteen banks see 6.8 accesses per cycle, which is 43% of their capacity.
+
+Slot life cycle
+~~~~~~~~~~~~~~~
+
+A symbol's slot is its symbol number mod 2. At the tick that makes a the
+accepting symbol, slot a mod 2 passes to a and opens. That slot last belonged to
+a - 2, which is reported as forced if it had not closed yet. At the same tick
+each partition sends its close marker for a - 1 behind the last frame that it
+accepted for a - 1. When the tracker has seen all eight close markers for a - 1,
+the slot of a - 1 closes and its symbol report goes out. The slot can then be
+drained until the next tick, which passes it to a + 1. That tick is the drain
+deadline. The drain checks the slot's owner on every beat, so a beat read after
+the deadline is flagged and never returns another symbol's data as valid.
+
+For the L1 schedule this means that symbol k can be drained from its symbol
+report, shortly after the tick to k + 1, until the tick to k + 2. The report
+waits for the last frame accepted for k, which can still be arriving on the
+wire. The longest frame (85 PRBs of 16-bit mantissas, about 4,200 bytes) takes
+about 3,360 cycles at 10 Gb/s. A full symbol of 16 streams at 85 PRBs drains in
+16 x 85 x 6 = 8,160 cycles at two REs per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Numerology
+     - Symbol time (1 ms / (14 x 2^mu))
+     - Window after the longest frame
+     - Full drain fits
+   * - 0
+     - 71,400 cycles
+     - 68,000 cycles
+     - yes
+   * - 1
+     - 35,700 cycles
+     - 32,300 cycles
+     - yes
+   * - 2
+     - 17,900 cycles
+     - 14,500 cycles
+     - yes
+   * - 3
+     - 8,930 cycles
+     - 5,570 cycles
+     - no
+
+At mu = 3 a full drain fits only if the last frame of each symbol ends within
+about 770 cycles of the tick, which is a frame of about 960 bytes. Otherwise the
+L1 must drain fewer PRBs per symbol. The deadline itself is stated in
+Firecrest-FHRX interface, section Slot life cycle.
+
+Latency
+-------
+
+Both budgets are in core cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Partition output to bank write (budget 5)
+   * - 1
+     - partition output register
+   * - 2
+     - top input queue in the spine
+   * - 3
+     - arbiter request register in the bank pair's channel
+   * - 4
+     - grant and write register
+   * - 5
+     - SRAM pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Accepted drain request to first RE (budget 7)
+   * - 1
+     - address
+   * - 2
+     - bank request
+   * - 3
+     - grant
+   * - 4
+     - SRAM pins
+   * - 5
+     - read register
+   * - 6
+     - steering to the drain
+   * - 7
+     - SEC-DED correction and output register
+
+Bank grant to SRAM pins, the bitmap update and the expected-sequence update take
+one cycle each.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps, as in the
+clock table. Timing uses 5% OCV at SS and FF. The bank has only a typical view,
+so its timing arcs are derated by a further 10% at both corners, and
+figures that rest on them are estimates.
+
+I/O delays are counted from the mean clock arrival at the port registers. Our
+side of each path is the period less the uncertainty and the outside delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Our side
+   * - ``mac<k>_*``
+     - ``rx_clk<k>``
+     - 2.6 ns (input)
+     - 6.4 - 0.192 - 2.6 = 3.608 ns
+   * - ``sym_*``
+     - ``core_clk``
+     - 0.55 ns (input)
+     - 1.0 - 0.03 - 0.55 = 0.42 ns
+   * - ``drain_*``, ``rpt_*``
+     - ``core_clk``
+     - 0.45 ns
+     - 1.0 - 0.03 - 0.45 = 0.52 ns
+   * - ``s_axil_*``
+     - ``cfg_clk_out``
+     - 1.0 ns
+     - 2.0 - 0.06 - 1.0 = 0.94 ns
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk`` (shift)
+     - 2.0 ns, our choice since the targets set none
+     - 5.0 - 0.15 - 2.0 = 2.85 ns
+
+Minimum delays are 0 on all ports. The drain and report outputs come straight
+from registers at the east edge, and the symbol timing inputs go straight into
+registers at the south edge.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A path from a partition flop to a top flop, or back, has one core period less
+the 30 ps uncertainty, 0.97 ns. The partition keeps 45% of the period for its
+side and the top 55%. The partition's east-side outputs therefore get an output
+delay of 0.55 ns and its east-side inputs an input delay of 0.55 ns, which
+leaves 1.0 - 0.03 - 0.55 = 0.42 ns inside the partition. Both delays are counted
+from the mean arrival of ``core_clk`` at the partition's flops. That arrival is
+the 595 ps of the whole hierarchy, the same as at the top's flops, so the
+partition's insertion delay neither adds to its budget nor takes from it.
+
+The split follows the wire on each side. Both ends of a boundary path are
+registers. On the top's side the wire crosses the 12 µm channel and up to 40 µm
+of the crossbar spine, and runs up to about 30 µm along the spine to the queue's
+flops, about 80 µm in all. On the partition's side a path runs from a register
+near the east edge to its pin, with the pins spread over the 57 µm edge, up to
+about 60 µm (estimates). The top's share of the wire is 80 / (80 + 60) = 57%, so
+the top gets the larger part. Flat timing across the hierarchy checks the sum,
+0.42 + 0.55 + 0.03 = 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Delay
+     - Partition side
+   * - east side (``re_*``, ``ev_*``, ``cfg_*``, ``sym_*``)
+     - ``core_clk``
+     - 0.55 ns
+     - 0.42 ns
+   * - ``mac_*``
+     - ``rx_clk``
+     - 2.7 ns (input), the top's 2.6 ns and 0.1 ns for its short west wire
+     - 6.4 - 0.192 - 2.7 = 3.508 ns
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk`` (shift)
+     - 2.0 ns, as at the top
+     - 5.0 - 0.15 - 2.0 = 2.85 ns
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The reset ports reach only the asynchronously cleared stages of the reset
+synchronizers. Their release is resynchronized, so those paths are bounded to
+one period of the domain's clock and are not checked for hold. Paths between
+an ``rx_clk`` domain and ``core_clk`` are bounded to one core period on the data
+path alone and are not checked for hold either. This keeps the bits of a Gray
+pointer, and the FIFO data read on ``core_clk``, within one sampling cycle of
+each other. The other crossings go through ``fhrx_sync``. No other exception
+is planned.
+
+Floorplan
+---------
+
+A partition of about 3,700 µm² of cells at 58% utilization needs
+3,700 / 0.58 = 6,380 µm². Twice as wide as tall, its height h follows from
+2h² = 6,380, so h = 56.5 µm. On the 0.27 µm row pitch we take 210 rows, which
+gives 113.0 x 56.7 µm. The eight partitions stand in one column on the west side,
+port 0 at the north. No signal runs between neighbours, so the channels between
+them carry only the supply and are about 5 µm wide, well within the 12 µm limit.
+The stack is 8 x 56.7 + 7 x 5 = 489 µm, about 490 µm, and the top is as tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west to east
+     - Width (estimate)
+   * - margin to the west pins
+     - 5 µm
+   * - partition column
+     - 113 µm
+   * - channel
+     - 12 µm
+   * - crossbar spine with the eight input queues
+     - 40 µm
+   * - channel
+     - 12 µm
+   * - four bank pair columns of 2 x 20.33 + 16 µm, and three 12 µm channels
+       between them
+     - 4 x 56.66 + 36 = 263 µm
+   * - channel
+     - 12 µm
+   * - drain, tracker and reports along the east edge
+     - 48 µm
+   * - margin to the east pins
+     - 5 µm
+   * - top
+     - about 510 µm
+
+The first estimate of the top is therefore about 510 x 490 µm. These sizes are
+replaced after the first synthesis.
+
+East of the stack runs the crossbar spine. Each input queue lies level with its
+partition, together with the top's other partition-facing registers (the event
+register, the credit register and the copies of the symbol time and the register
+bus), so that boundary paths are short hops across the channel.
+
+The sixteen banks (20.33 x 166.6 µm, pins on one long side on M4) stand upright
+in two rows of eight and take 2 x 166.6 = 333 µm of the height. They form
+mirrored pairs. The west bank of a pair is flipped about its vertical axis, so
+the pins of both banks face the 16 µm channel between them. That channel holds
+the pair's arbiters, write registers and muxes, and read registers. Banks 2j
+and 2j + 1 form pair j. Pairs 0 to 3 lie in the north row and 4 to 7 in the
+south row, west to east. The remaining 157 µm of height forms three bands of
+about 52 µm. The north band holds ``fhrx_regs``, and the ``cfg_clk`` tree drives
+``cfg_clk_out`` to its pin there. The south band holds ``fhrx_sym`` and
+``fhrx_clocks`` beside the clock pins. The band between the rows holds repeaters
+for the east-west buses, because the banks block M1 to M4.
+
+The drain, the tracker and the report logic lie along the east edge. The write
+buses run east from the spine over the banks on M5 to M7, and the read data runs
+east to the drain in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Top pins
+     - Partition pins
+   * - west
+     - ``mac<k>_*``, ``rx_clk<k>``, ``rx_rst_n<k>``, each group level with
+       partition k
+     - ``mac_*``, ``rx_clk``, ``rx_rst_n``
+   * - east
+     - ``drain_*``, ``rpt_*``
+     - everything else
+   * - north
+     - ``s_axil_*``, ``cfg_clk_out``, ``cfg_rst_n``
+     - none
+   * - south
+     - ``sym_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
+     - none
+
+A partition's east edge carries 277 pins (66 inputs and 199 outputs on
+``core_clk``, and 12 clock, reset and scan pins). At a pin pitch of 0.192 µm
+(four M4 tracks or three M6 tracks) one layer offers 56.7 / 0.192 = 295 sites,
+so with pins on M4 and M6 half the edge stays free. The top's west edge carries
+77 pins per partition, 616 in all.
+
+Partitions route their signals and their supply grid on M1 to M6. The top routes
+signals on M1 to M7 and adds supply straps on M7 to M9. The supply enters from
+the chip's bump array over the block, and the bump sites are the sources of the
+IR drop analysis. The partition's grid is reached from the top's M7 straps, and
+the banks' M4 supply rails from M5 and M6 straps over the banks.
+
+Power, IR drop and Vt
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - static IR drop per rail
+     - 2% of 0.63 V = 12.6 mV
+   * - partition share
+     - 0.5% = 3.15 mV
+   * - top share
+     - 1.5% = 9.45 mV
+   * - each grid bank
+     - 2.5 mW, 4.0 mA at 0.63 V, 40 mW and 63 mA for sixteen
+   * - SLVT cells
+     - at most 28% of the cells at each level
+   * - flops and clock buffers
+     - LVT
+
+The drops of the two levels add, so each level is checked against its share.
+The power of the standard cells comes from the activity of the sustained
+workload run. Logic is LVT with SLVT on the critical paths only.
+
+Clock trees and skew schedule
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay
+     - Skew
+   * - ``core_clk``
+     - 595 ps from the top's pin to the flops of both levels
+     - 100 ps at unscheduled flops
+   * - ``core_clk`` inside a partition
+     - about 250 ps (estimate), so the top feeds each partition pin at about
+       345 ps
+     - within the 100 ps
+   * - ``cfg_clk``
+     - 420 ps from the divider output
+     - balanced with ``core_clk`` within 50 ps at the top's flops
+   * - ``rx_clk`` inside each partition
+     - 350 ps
+     - 80 ps
+   * - ``scan_clk``
+     - through the test muxes into the functional trees
+     - no target
+
+The divider is clocked early in the ``core_clk`` tree, at about 110 ps, and its
+clock-to-output delay and the ``cfg_clk`` mux add about 65 ps (estimates). The
+``cfg_clk`` flops then see 110 + 65 + 420 = 595 ps, the same as the ``core_clk``
+flops, so the 2:1 paths need few hold buffers.
+
+Scheduled offsets are at most 120 ps, and each scheduled endpoint must land
+within 15 ps of its plan. Scheduled flops stay off port paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Endpoints
+     - Offset
+     - Reason
+   * - SRAM clock pins
+     - top
+     - 16
+     - 80 ps early
+     - The read path from the macro to the read register gains 80 ps, and the
+       one-cycle write path from the write register to the pins gives up 80 ps,
+       which its short wire can spare. The early clock also keeps the SRAM
+       inputs free of hold buffers (see `Hold buffers`_).
+   * - Bank arbiter (request registers, round-robin pointers, write registers)
+     - top
+     - about 1,200 (estimate)
+     - 60 ps late
+     - Requests cross up to about 275 µm of the bank field from the queue
+       selection logic in the spine. The grant's return to the spine is the
+       same wire without logic, so it gives up the 60 ps.
+   * - Tracker bitmap
+     - top
+     - 2,816
+     - 40 ps early
+     - The report read through the 16:1 stream mux and the group reduction
+       gains 40 ps. The bitmap update gives up 40 ps, since its slot and stream
+       decode is registered one stage earlier. An early capture also keeps the
+       2,816 bitmap inputs free of hold buffers.
+   * - Flow-table F2 registers (the expected-sequence loop)
+     - partition
+     - about 20
+     - 50 ps late
+     - The priority encoder, the read mux (64:1 at the largest depth) and the
+       bypass from U all end at F2 and gain 50 ps. F3 behind it needs only
+       an 8-bit subtraction and the window compare, and can give them up.
+
+With the arbiter's write register 60 ps late and the SRAM clock 80 ps early,
+the write path of a bank gives up 140 ps. Of the 1,000 ps period it keeps
+1,000 - 30 (uncertainty) - 140 - 55 (setup with the 10% derate) - 55 (clock to
+output) - 20 (OCV) = 700 ps for a wire of a few µm, and its hold margin grows
+by the same 140 ps.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 8% of the cell area in a partition and under 10% at
+the top. We count them as BUFx2, 0.073 µm². A partition of 3,700 µm² has
+296 µm², about 4,060 buffers. The top's 18,000 cells at the partition's average
+of 3,700 / 23,000 = 0.161 µm² per cell are 2,900 µm², so it has 290 µm², about
+3,980 buffers. The FF corner sets the count, and all figures below are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (partition)
+     - Endpoints
+     - Buffers each
+     - Area
+   * - SRAM inputs
+     - 0
+     -
+     - 0
+   * - scan chain links
+     - 4,500
+     - 0.1
+     - 33 µm²
+   * - level boundary (66 ``core_clk`` and 75 MAC inputs)
+     - 141
+     - 1
+     - 10 µm²
+   * - 2:1 paths
+     - 0
+     -
+     - 0
+   * - neighbours of the F2 registers
+     - 20
+     - 2
+     - 3 µm²
+   * - other short paths
+     - 225
+     - 1
+     - 16 µm²
+   * - total
+     -
+     -
+     - 62 of 296 µm² (21%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (top)
+     - Endpoints
+     - Buffers each
+     - Area
+   * - SRAM inputs (16 banks x 52)
+     - 832
+     - 0
+     - 0
+   * - scan chain links
+     - 7,000
+     - 0.1
+     - 51 µm²
+   * - level boundary (199 partition outputs x 8)
+     - 1,592
+     - 1
+     - 116 µm²
+   * - 2:1 paths
+     - 150
+     - 2
+     - 22 µm²
+   * - neighbours of the bitmap and the arbiter
+     - 100
+     - 1
+     - 7 µm²
+   * - other short paths
+     - 350
+     - 1
+     - 26 µm²
+   * - total
+     -
+     -
+     - 222 of 290 µm² (77%)
+
+The SRAM inputs decide the top's budget. The macro's hold of 50 ps is a typical
+figure that holds at every corner, so at FF, with a write register's clock to
+output near 25 ps, an unscheduled SRAM clock would need about 3 buffers on each
+of the 832 inputs, 832 x 3 x 0.073 = 182 µm². A late SRAM clock would need 7 to
+10 each, more than the whole budget. With the clock 80 ps early and the write
+register 60 ps late, the data changes 140 ps plus the clock to output after the
+macro's clock edge, well past its hold, and no buffer is needed.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. A chain never mixes clock domains, does not end on a
+synchronizer's first stage, and keeps scheduled flops in separate segments.
+The reset synchronizers' two asynchronously cleared stages are not scan flops
+and stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domain
+     - Flops per chain (estimate)
+   * - partition
+     - 0 to 2
+     - ``core_clk``
+     - about 1,070
+   * - partition
+     - 3
+     - ``rx_clk``
+     - about 1,300
+   * - top
+     - 4p + c, 0 to 31
+     - chain c of partition p
+     - as above
+   * - top
+     - 32 to 34
+     - ``core_clk``
+     - about 2,200
+   * - top
+     - 35
+     - ``cfg_clk``
+     - about 400
+
+The longest chain, about 2,200 flops, shifts in 11 µs at 200 MHz.
+
+Verification
+------------
+
+The specification and the reference models come before the RTL. Two small
+Murphi models, of the slot life cycle and of the flow-table pipeline, are
+described in Firecrest-FHRX reference models, with what they leave out. The
+slot model checks write, commit, invalidate, close marker, report, drain and
+reuse with late data. The pipeline model follows F0 to F3, U and the bypass
+cycle by cycle. Each counterexample becomes a bench run.
+
+The top-level testbench is self-checking and written from Firecrest-FHRX
+interface by an engineer other than the RTL's author. The partition is tested
+where it stands, by the same bench. Each run is chosen with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``basic``
+     - on-time frames on all ports, drain and symbol reports
+   * - ``widths``
+     - mantissa widths 8 to 16, exponents and saturation
+   * - ``sequence``
+     - sequence gaps and drops, early and late packets, late reports
+   * - ``review``
+     - the failing cases of Firecrest-FHRX design review that no other run
+       covers
+   * - ``sections``
+     - frames of several sections, bad and malformed frames
+   * - ``reset_core``, ``reset_cfg``, ``reset_rx``
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+   * - ``registers``
+     - reset values and access of all registers, flow-table writes against
+       traffic
+   * - ``workload``
+     - all eight ports at line rate with 8-bit mantissas and the drain at two
+       REs per cycle
+
+The workload run prints ``FIGURE drain_res_per_cycle``, which must be at least
+2.0, and ``FIGURE ingest_lost_res``, which must be 0, and its activity feeds the
+power analysis.
+
+Both levels are signed off by the sign-off command against the specification's
+limits. Short project scripts cover the rest:
+
+- a scan shift simulation through every chain,
+- a four-state simulation in which no control output is unknown after reset,
+- flat timing across the hierarchy,
+- hold-buffer area per group against 8% and 10%,
+- the skew schedule planned against achieved,
+- the other targets that the sign-off command does not measure.
