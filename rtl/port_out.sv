@@ -1,0 +1,249 @@
+// Partition output: maps each RE to its bank and word, encodes it, and sends it
+// while a write credit is left. Section markers build the frame's PRB mask, and
+// end and close markers become tracker events once every credit is home, that
+// is once every earlier write has been granted. Items wait in a two-entry queue
+// whose full flag holds the units upstream.
+module port_out
+  import fhrx_pkg::*;
+  import fhrx_ecc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // REs and markers in token order
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  token_kind_t            in_kind,
+  input  logic [15:0]            in_i,
+  input  logic [15:0]            in_q,
+  input  logic [3:0]             in_stream,
+  input  logic [TAG_W-1:0]       in_tag,
+  input  logic [9:0]             in_index,
+  input  logic [6:0]             in_prb_first,
+  input  logic [6:0]             in_prb_end,
+  input  logic                   in_late,
+  input  logic                   in_good,
+
+  // grid writes
+  output logic                   re_valid,
+  output logic [3:0]             re_bank,
+  output logic [BANK_ADDR_W-1:0] re_addr,
+  output logic [WORD_W-1:0]      re_data,
+  output logic [TAG_W-1:0]       re_tag,
+  input  logic                   re_credit,
+
+  // tracker events
+  output logic                   ev_valid,
+  output logic [1:0]             ev_kind,
+  output logic [TAG_W-1:0]       ev_tag,
+  output logic [3:0]             ev_stream,
+  output logic [MASK_PRBS-1:0]   ev_mask
+);
+
+  localparam int CREDIT_W = $clog2(RE_CREDITS + 1);
+
+  typedef struct packed {
+    token_kind_t            kind;
+    logic [WORD_W-1:0]      word;
+    logic [3:0]             bank;
+    logic [BANK_ADDR_W-1:0] addr;
+    logic [TAG_W-1:0]       tag;
+    logic [3:0]             stream;
+    logic [6:0]             prb_first;
+    logic [6:0]             prb_end;
+    logic                   late;
+    logic                   good;
+  } entry_t;
+
+  // ------------------------------------------------------------------
+  // bank, word address and codeword
+  // ------------------------------------------------------------------
+
+  entry_t incoming;
+
+  always_comb begin
+    incoming.kind = in_kind;
+    incoming.word = ecc_encode({in_q, in_i});
+    incoming.bank = in_index[3:0] + in_stream;
+    incoming.addr = {in_tag[0], in_stream, in_index[9:4]};
+    incoming.tag = in_tag;
+    incoming.stream = in_stream;
+    incoming.prb_first = in_prb_first;
+    incoming.prb_end = in_prb_end;
+    incoming.late = in_late;
+    incoming.good = in_good;
+  end
+
+  // ------------------------------------------------------------------
+  // queue
+  // ------------------------------------------------------------------
+
+  entry_t     entries_q [2];
+  logic       write_pointer_q;
+  logic       read_pointer_q;
+  logic [1:0] used_q;
+  logic       push;
+  logic       pop;
+  entry_t     head;
+  logic       head_valid;
+
+  // in_ready holds every unit upstream, so it comes straight from a flop.
+  logic       ready_q;
+  logic [1:0] used_next;
+
+  assign in_ready = ready_q;
+  assign push = in_valid && ready_q;
+  assign used_next = used_q + 2'(push) - 2'(pop);
+  assign head = entries_q[read_pointer_q];
+  assign head_valid = (used_q != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries_q[write_pointer_q] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      used_q <= '0;
+      ready_q <= 1'b1;
+    end else begin
+      if (push) begin
+        write_pointer_q <= !write_pointer_q;
+      end
+      if (pop) begin
+        read_pointer_q <= !read_pointer_q;
+      end
+      used_q <= used_next;
+      ready_q <= (used_next != 2'd2);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // credits and head decisions
+  // ------------------------------------------------------------------
+
+  logic [CREDIT_W-1:0] credits_q;
+  logic                credits_home;
+  logic                send_write;
+  logic                take_section;
+  logic                send_event;
+  logic                send_end;
+
+  assign credits_home = (credits_q == CREDIT_W'(RE_CREDITS));
+  assign send_write = head_valid && (head.kind == TOK_DATA) && (credits_q != '0);
+  assign take_section = head_valid && (head.kind == TOK_SECTION);
+  assign send_end = head_valid && (head.kind == TOK_END) && credits_home;
+  assign send_event = send_end || (head_valid && (head.kind == TOK_CLOSE) && credits_home);
+  assign pop = send_write || take_section || send_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_q <= CREDIT_W'(RE_CREDITS);
+    end else begin
+      credits_q <= credits_q - CREDIT_W'(send_write) + CREDIT_W'(re_credit);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // frame PRB mask
+  // ------------------------------------------------------------------
+
+  logic [MASK_PRBS-1:0] section_prbs;
+  logic [MASK_PRBS-1:0] frame_mask_q;
+  logic [3:0]           frame_stream_q;
+  logic                 mask_enable;
+  logic                 mask_clock;
+
+  // Compare in two parts, groups of eight PRBs and the PRB within the group,
+  // so that the 88 comparisons do not collapse into one long chain.
+  function automatic logic [MASK_PRBS-1:0] prbs_from(input logic [6:0] limit);
+    logic [MASK_PRBS-1:0] result;
+    for (int prb = 0; prb < MASK_PRBS; prb++) begin
+      result[prb] = (4'(prb / 8) > limit[6:3]) || ((4'(prb / 8) == limit[6:3]) && (3'(prb % 8) >= limit[2:0]));
+    end
+    return result;
+  endfunction
+
+  assign section_prbs = prbs_from(head.prb_first) & ~prbs_from(head.prb_end);
+
+  assign mask_enable = take_section || send_end || !rst_n;
+
+  fhrx_clock_gate u_mask_gate (
+    .clk     (clk),
+    .enable  (mask_enable),
+    .test_en (scan_en),
+    .gclk    (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock) begin
+    if (!rst_n || send_end) begin
+      frame_mask_q <= '0;
+    end else if (take_section) begin
+      frame_mask_q <= frame_mask_q | section_prbs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_section) begin
+      frame_stream_q <= head.stream;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // output registers
+  // ------------------------------------------------------------------
+
+  logic event_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      re_valid <= 1'b0;
+      ev_valid <= 1'b0;
+    end else begin
+      re_valid <= send_write;
+      ev_valid <= send_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_write) begin
+      re_bank <= head.bank;
+      re_addr <= head.addr;
+      re_data <= head.word;
+      re_tag <= head.tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_event) begin
+      ev_tag <= head.tag;
+      if (head.kind == TOK_CLOSE) begin
+        ev_kind <= EV_CLOSE;
+        ev_stream <= '0;
+      end else begin
+        ev_kind <= head.late ? EV_LATE : (head.good ? EV_COMMIT : EV_INVALIDATE);
+        ev_stream <= frame_stream_q;
+      end
+    end
+  end
+
+  fhrx_clock_gate u_event_gate (
+    .clk     (clk),
+    .enable  (send_event || !rst_n),
+    .test_en (scan_en),
+    .gclk    (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    if (!rst_n || (head.kind == TOK_CLOSE)) begin
+      ev_mask <= '0;
+    end else begin
+      ev_mask <= frame_mask_q;
+    end
+  end
+
+endmodule
