@@ -1,0 +1,23 @@
+# Firecrest-FHRX build: RTL checks, reference models, layout of both levels and sign-off.
+# `make ci` is what continuous integration runs; `make signoff` rebuilds every level to GDS.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make model     reference models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+
+# tool layer: synthesis, layout, simulation and equivalence commands
+-include tools/tools.mk
+# layout flow of both levels
+-include flow/flow.mk
+-include flow/top.mk
+# reference models
+-include model/model.mk
+# continuous integration and sign-off targets
+-include signoff/signoff.mk
+
+.PHONY: help

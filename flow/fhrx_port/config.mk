@@ -1,0 +1,36 @@
+# Port partition fhrx_port, for the OpenROAD flow scripts
+
+include flow/common/asap7.mk
+
+export DESIGN_NAME = fhrx_port
+export PLATFORM = asap7
+export SDC_FILE = constraints/fhrx_port_func.sdc
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT = $(FLOW_VT)
+# The platform sets its own list after this file
+override export DONT_USE_CELLS = $(FLOW_DONT_USE)
+
+# Floorplan
+# The core is sized from the synthesized area, with scan flops, for 58%
+# utilization, and is twice as wide as tall.
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = flow/fhrx_port/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export PDN_TCL = flow/fhrx_port/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/fhrx_port/pins.tcl
+export SCAN_CHAINS = core_clk {0 1 2} rx_clk {3}
+# Registers on scheduled clocks, by name pattern, which are stitched into a
+# segment of their own. None are scheduled in this partition yet.
+export SCAN_OWN_SEGMENTS =

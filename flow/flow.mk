@@ -1,0 +1,107 @@
+# Layout flow of the port partition, through placement
+
+include flow/common/asap7.mk
+
+FORCE:
+.PHONY: FORCE port-synth port-floorplan port-place port-check port-check-cases port-report port-picture
+
+PORT := build/fhrx_port
+PORT_RESULTS := $(PORT)/results/asap7/fhrx_port/base
+PORT_CONFIG := flow/fhrx_port/config.mk
+PORT_SDC := constraints/fhrx_port_func.sdc constraints/fhrx_port_shift.sdc constraints/fhrx_port_electrical.sdc
+PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx_port.json"))["files"]))')
+PORT_DEF := $(PORT)/fhrx_port_placed.def
+
+# The OpenROAD flow scripts on our configuration, pinned to our thread count
+PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1
+
+# A stage reruns when the content of its inputs changes. Each .inputs file
+# lists their hashes and is rewritten only when one of them differs.
+HASH_INPUTS := flow/common/inputs_hash.sh
+
+# Synthesis
+port-synth: $(PORT)/synth/fhrx_port.v
+
+$(PORT)/synth.inputs: FORCE
+	@$(HASH_INPUTS) $@ $(PORT_RTL) $(PORT_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk \
+	  EFFORT=$(SYNTHESIS_EFFORT) SYNTHESIS=$(SYNTHESIS_VERSION)
+
+$(PORT)/synth/fhrx_port.v: $(PORT)/synth.inputs
+	$(call synthesize,fhrx_port,$(PORT_RTL),constraints/fhrx_port_func.sdc,core_rst_n rx_rst_n,$@,$(PORT)/synth)
+
+# Floorplan: rows, scan swap, taps and power grid
+port-floorplan: $(PORT_RESULTS)/2_floorplan.odb
+
+$(PORT)/floorplan.inputs: $(PORT)/synth/fhrx_port.v FORCE
+	@$(HASH_INPUTS) $@ $< $(PORT_SDC) $(PORT_CONFIG) flow/common/asap7.mk \
+	  flow/fhrx_port/pre_floorplan.tcl flow/common/dont_use.tcl flow/common/floorplan_size.tcl \
+	  flow/common/scan.tcl flow/common/scan_swap.tcl flow/fhrx_port/pdn.tcl LAYOUT=$(LAYOUT_VERSION)
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT)/floorplan.inputs
+	mkdir -p $(PORT_RESULTS)
+	cp $(PORT)/synth/fhrx_port.v $(PORT_RESULTS)/1_2_yosys.v
+	cp constraints/fhrx_port_func.sdc $(PORT_RESULTS)/1_2_yosys.sdc
+	$(PORT_FLOW) do-1_synth do-floorplan
+
+# Placement: first global placement, scan stitch, pins, timing-driven global
+# placement, repair and detailed placement
+port-place: $(PORT_DEF) port-check
+
+$(PORT)/place.inputs: $(PORT_RESULTS)/2_floorplan.odb FORCE
+	@$(HASH_INPUTS) $@ $< $(PORT_RESULTS)/2_floorplan.sdc $(PORT_CONFIG) \
+	  flow/common/scan.tcl flow/common/scan_stitch.tcl flow/fhrx_port/pins.tcl LAYOUT=$(LAYOUT_VERSION)
+
+$(PORT_RESULTS)/3_place.odb: $(PORT)/place.inputs
+	$(PORT_FLOW) do-place
+
+$(PORT_DEF): $(PORT_RESULTS)/3_place.odb
+	$(PORT_FLOW) 3_place.odb.def
+	cp $(PORT_RESULTS)/3_place.odb.def $@
+
+# Checks of the placed partition, in both modes
+# Utilization and outline are the specification's targets for the partition
+# (58%, twice as wide as tall), and the layer limits come from its limits file.
+PORT_CHECK = FLOW_CONFIG=$(PORT_CONFIG) FLOW_LIBS="$(SLOW_LIBS)" DATABASE=$(PORT_RESULTS)/3_place.odb \
+  LIMITS=signoff/fhrx_port.limits.toml TARGET_UTILIZATION=58 TARGET_ASPECT_RATIO=0.5 \
+  $(LAYOUT_EXE) -no_init -exit
+
+port-check: $(PORT_RESULTS)/3_place.odb
+	@for mode in func shift; do \
+	  SDC_FILE=constraints/fhrx_port_$$mode.sdc $(PORT_CHECK) flow/check_flow.tcl >$(PORT)/check_flow_$$mode.log 2>&1; \
+	  status=$$?; grep -h -e '^FAIL' -e '^Flow check' $(PORT)/check_flow_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@$(PORT_CHECK) flow/check_floorplan.tcl >$(PORT)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -h -e '^FAIL' -e '^Chain' -e '^Floorplan check' $(PORT)/check_floorplan.log; \
+	  [ $$status -eq 0 ]
+	@$(MAKE) --no-print-directory port-check-cases
+
+# The floorplan check must fail on each damaged copy in tests/cases, with the
+# message that the case names on its line "# Expected:"
+port-check-cases: $(PORT_RESULTS)/3_place.odb
+	@for case in tests/cases/fhrx_port_*.tcl; do \
+	  log=$(PORT)/$$(basename $$case .tcl).log; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  if CHECK_CASE=$$case $(PORT_CHECK) flow/check_floorplan.tcl >$$log 2>&1; then \
+	    echo "FAIL: the floorplan check passed $$case"; exit 1; \
+	  elif ! grep -qF "$$expected" $$log; then \
+	    echo "FAIL: the floorplan check failed $$case without '$$expected'"; exit 1; \
+	  else \
+	    echo "Rejected as expected: $$case"; \
+	  fi; \
+	done
+
+port-report: $(PORT_RESULTS)/3_place.odb
+	@for mode in func shift; do \
+	  echo "$$mode mode"; \
+	  FLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC_FILE=constraints/fhrx_port_$$mode.sdc \
+	    $(LAYOUT_EXE) -no_init -exit flow/common/report_place.tcl 2>&1 | grep -v -e '^read' -e '^generated-by' -e '^\[INFO'; \
+	done | tee $(PORT)/place_report.txt
+
+# A picture of about 800 pixels across, drawn by the open tools
+port-picture: $(PORT_DEF)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS)" DEF_FILE=$(PORT_DEF) IMAGE_FILE=runs/fhrx_port_place.png \
+	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 800 }' $(PORT_DEF)) \
+	  openroad -no_init -exit flow/common/picture.tcl
