@@ -326,7 +326,13 @@ difference d = (s - e) modulo 256 decides:
 The window check follows. When a packet that passed the sequence check ends as
 a good frame, e becomes s + 1, whether the packet was on time, early or late. A
 bad or malformed frame leaves e unchanged. The update takes one cycle, and a
-packet of the same flow looked up right behind it sees the new value.
+packet of the same flow looked up right behind it sees the new value, however
+close behind it follows.
+
+A register write to an entry counts as made before a packet's lookup if it
+takes effect no later than the cycle in which the packet's eAxC ID is compared
+with the table. A write after that point leaves the packet's lookup as it was
+and cancels the packet's sequence update.
 
 Frame outcome
 ~~~~~~~~~~~~~
@@ -369,7 +375,9 @@ slot closes and its symbol report is sent. A closed slot can be drained until
 the next tick, which hands the slot to a + 1. That tick is the drain deadline.
 
 A write whose tag is not the owner of an open slot is dropped and counted in
-``LATE_WRITES``. A commit or invalidate whose tag is not the owner of an open
+``LATE_WRITES``. A close marker whose tag is not the owner of an open slot is
+ignored; this happens at the first tick after a core reset, for the symbol
+before it, and for a symbol that was already reported as forced. A commit or invalidate whose tag is not the owner of an open
 slot is dropped, counted in ``LATE_EVENTS``, and reported as late data.
 
 Drain port
@@ -674,6 +682,11 @@ Where requests meet
        its slot closed or passed on is dropped and reported late.
    * - A commit and an invalidate of one PRB in the same cycle, from two ports
      - The invalidate wins.
+   * - Two ports deliver the same stream and PRB for one symbol
+     - A stream must be configured on one port only. Where two ports deliver
+       the same PRB of one stream in one symbol, the drained data can come from
+       either port, from a bad frame too, and the PRB's status follows the
+       last commit or invalidate to arrive.
    * - The last close marker and a tick in the same cycle
      - The close applies first, then the tick.
    * - AXI4-Lite read and write in the same cycle
