@@ -717,14 +717,16 @@ partition's ``core_clk`` and ``rx_clk`` pins carry ``scan_clk``.
      - Numerology, static.
    * - ``re_valid``
      - out
-     - One grid write in this cycle. Sent only while the partition holds a credit.
+     - One grid write in this cycle. Sent only while the partition holds a
+       credit of the write's lane, which is ``re_bank[1:0]``.
    * - ``re_bank[3:0]``, ``re_addr[10:0]``, ``re_data[38:0]``, ``re_tag[7:0]``
      - out
      - Bank, word address, codeword and symbol tag of the write.
-   * - ``re_credit``
+   * - ``re_credit[3:0]``
      - in
-     - Returns one credit, when the crossbar grants a write of this partition.
-       The partition holds 8 credits after reset.
+     - Bit l returns one credit of lane l, when the crossbar grants a write of
+       this partition on that lane. The partition holds 2 credits of each lane
+       after reset, 8 in all.
    * - ``re_grid_ready``
      - in
      - The grid clear has ended.

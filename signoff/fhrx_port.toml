@@ -14,3 +14,32 @@ sdc = ["constraints/fhrx_port_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fhrx_port_shift.sdc"]
+
+
+# Port budgets of the partition, derived from the top's in the plan
+# (Timing budgets): the MAC inputs keep the top's 2.6 ns plus the top's
+# 100 ps of buffer and wire, the east side splits each boundary path at
+# 550 ps outside the partition, and the scan ports give the tester 40%
+# of the scan_clk period.
+[[timing.port]]
+name = ["mac_*"]
+modes = ["func"]
+input_ns = [0.0, 2.7]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["sym_*", "re_*", "ev_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
