@@ -19,3 +19,31 @@ sdc = ["constraints/fhrx_shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.sv"]
+
+# The port partition, placed eight times from its abstract
+[[macro]]
+name = "fhrx_port"
+lef = "build/fhrx/standin/fhrx_port.lef"
+model = ["rtl/fhrx_port.sv"]
+
+# Scan ports carry no data in the functional mode; each keeps 10% of its
+# chain's clock period outside, as the functional constraints give it.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# The tester gets 40% of the scan_clk period at each end in shift mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port: a BUFx2 outside, and 10 fF of board-side
+# wire and one input.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

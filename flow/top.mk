@@ -1,0 +1,114 @@
+# Layout flow of the top level, through placement
+
+.PHONY: top-synth top-standin top-floorplan top-place top-check top-check-cases top-report top-picture
+
+TOP := build/fhrx
+TOP_RESULTS := $(TOP)/results/asap7/fhrx/base
+TOP_CONFIG := flow/fhrx/config.mk
+TOP_SDC := constraints/fhrx_func.sdc constraints/fhrx_shift.sdc constraints/fhrx_electrical.sdc
+TOP_DEF := $(TOP)/fhrx_placed.def
+TOP_THREADS := 4
+
+# The partition is hardened apart, so the top reads only its declaration
+TOP_RTL := $(filter-out rtl/port_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx.json"))["files"]))'))
+BANK_LEF := $(ASAP7_DIR)/lef/fakeram7_2048x39.lef
+BANK_LIB := $(ASAP7_LIBS)/fakeram7_2048x39.lib
+
+# Partition abstract
+# The stand-in has the planned outline, pin sides and port budgets. Point
+# both at the partition flow's own abstract once it exists, for example
+# PARTITION_LEF=$(PORT_RESULTS)/fhrx_port.lef PARTITION_LIB=$(PORT_RESULTS)/fhrx_port.lib
+STANDIN := $(TOP)/standin
+PARTITION_LEF ?= $(STANDIN)/fhrx_port.lef
+PARTITION_LIB ?= $(STANDIN)/fhrx_port.lib
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP) NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 \
+  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
+
+# Synthesis, with the partitions as black boxes and the banks from their
+# Liberty. The stand-in abstract comes along, so that the netlist can be read
+# before the partition has one of its own.
+top-synth: $(TOP)/synth/fhrx.v $(STANDIN)/fhrx_port.lef
+
+$(TOP)/synth.inputs: FORCE
+	@$(HASH_INPUTS) $@ $(TOP_RTL) $(TOP_SDC) $(BANK_LIB) tools/synth.tcl tools/tools.mk flow/common/asap7.mk \
+	  EFFORT=$(SYNTHESIS_EFFORT)
+
+$(TOP)/synth/fhrx.v: export SYNTH_BLACKBOXES := fhrx_port
+$(TOP)/synth/fhrx.v: SLOW_LIBS += $(BANK_LIB)
+$(TOP)/synth/fhrx.v: FLOW_THREADS := $(TOP_THREADS)
+$(TOP)/synth/fhrx.v: $(TOP)/synth.inputs
+	$(call synthesize,fhrx,$(TOP_RTL),constraints/fhrx_func.sdc,core_rst_n cfg_rst_n,$@,$(TOP)/synth)
+
+# Stand-in partition abstract
+top-standin: $(STANDIN)/fhrx_port.lef
+
+$(STANDIN)/fhrx_port.lef $(STANDIN)/fhrx_port.lib &: flow/fhrx/partition_standin.tcl rtl/fhrx_pkg.sv rtl/fhrx_port.sv
+	mkdir -p $(STANDIN)
+	PARTITION_PACKAGE=rtl/fhrx_pkg.sv PARTITION_RTL=rtl/fhrx_port.sv PARTITION_LEF=$(STANDIN)/fhrx_port.lef \
+	  PARTITION_LIB=$(STANDIN)/fhrx_port.lib yosys -q -c flow/fhrx/partition_standin.tcl
+
+# Floorplan: outline from the partition stack, macros, taps, scan swap and
+# power grid
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP)/floorplan.inputs: $(TOP)/synth/fhrx.v $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+	@$(HASH_INPUTS) $@ $(TOP)/synth/fhrx.v $(PARTITION_LEF) $(PARTITION_LIB) $(TOP_SDC) $(TOP_CONFIG) \
+	  flow/common/asap7.mk flow/common/dont_use.tcl flow/common/scan.tcl flow/common/scan_swap.tcl \
+	  flow/fhrx/floorplan.tcl flow/fhrx/macros.tcl flow/fhrx/pdn.tcl
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.inputs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/fhrx.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/fhrx_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+# Placement: first global placement, scan stitch, pins, timing-driven global
+# placement, repair and detailed placement
+top-place: $(TOP_DEF) top-check
+
+$(TOP)/place.inputs: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	@$(HASH_INPUTS) $@ $< $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
+	  flow/common/scan.tcl flow/common/scan_stitch.tcl flow/fhrx/pins.tcl
+
+$(TOP_RESULTS)/3_place.odb: $(TOP)/place.inputs
+	$(TOP_FLOW) do-place
+
+$(TOP_DEF): $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) 3_place.odb.def
+	cp $(TOP_RESULTS)/3_place.odb.def $@
+
+# Checks of the placed top
+TOP_CHECK = FLOW_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_RESULTS)/3_place.odb \
+  FLOW_LIBS="$(SLOW_LIBS) $(BANK_LIB) $(PARTITION_LIB)"
+TOP_LAYOUT = $(LAYOUT_EXE) -no_init -exit
+
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(TOP_CHECK) SDC_FILE=constraints/fhrx_func.sdc $(TOP_LAYOUT) flow/check_flow.tcl
+	$(TOP_CHECK) SDC_FILE=constraints/fhrx_shift.sdc $(TOP_LAYOUT) flow/check_flow.tcl
+	$(TOP_CHECK) $(TOP_LAYOUT) flow/fhrx/check_floorplan.tcl
+	$(MAKE) --no-print-directory top-check-cases
+
+# The floorplan check must fail on each damaged copy in tests/cases
+top-check-cases: $(TOP_RESULTS)/3_place.odb
+	@for case in tests/cases/fhrx_top_*.tcl; do \
+	  if CHECK_CASE=$$case $(TOP_CHECK) $(TOP_LAYOUT) flow/fhrx/check_floorplan.tcl >$(TOP)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "FAIL: the floorplan check passed $$case"; exit 1; \
+	  else \
+	    echo "pass: the floorplan check rejects $$case"; \
+	  fi; \
+	done
+
+# Size, slack by clock at the slow corner, and congestion of a trial route
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_CHECK) SDC_FILE=constraints/fhrx_func.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(TOP_LAYOUT) flow/common/report_place.tcl | tee $(TOP)/place_report.txt
+	$(TOP_CHECK) CONGESTION_REPORT=$(TOP)/congestion.rpt \
+	  $(TOP_LAYOUT) -threads $(TOP_THREADS) flow/fhrx/report_congestion.tcl | tee $(TOP)/congestion.txt
+
+top-picture: $(TOP_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DEF) IMAGE_FILE=runs/fhrx_place.png IMAGE_RESOLUTION=0.25 \
+	  LEF_FILES="$(CELL_LEFS) $(BANK_LEF) $(PARTITION_LEF)" \
+	  openroad -no_init -exit flow/common/picture.tcl
