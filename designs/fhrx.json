@@ -133,6 +133,7 @@
   "top": "fhrx_tb",
   "files": [
    "tb/fakeram7_2048x39.sv",
+   "tb/fhrx_tb_pkg.sv",
    "tb/fhrx_tb.sv"
   ],
   "inc": [],

@@ -53,6 +53,7 @@
    "rtl/fhrx_tracker.sv",
    "rtl/fhrx.sv",
    "tb/fakeram7_2048x39.sv",
+   "tb/fhrx_tb_pkg.sv",
    "tb/fhrx_tb.sv"
   ],
   "inc": [],

@@ -86,7 +86,11 @@ What a reset of one domain alone does:
        MAC beats until the first frame start after both its MAC side and its
        core side are out of reset. Other ports are not affected.
 
-No port accepts a transfer while the logic behind it is in reset. MAC beats
+No port accepts a transfer while the logic behind it is in reset. The ready
+signals fall at most 3 cycles of their clock after the reset port falls. After
+a reset of a port's MAC side or core side, the first beat that the port takes
+is a frame start; a MAC still in the middle of a frame then gives a frame that
+fails the header checks and is dropped. MAC beats
 that arrive while the port's MAC side or core side is in reset are discarded.
 An access issued in the first cycle after a reset ends is held off by its
 ready signal until the logic is out of reset, and then completes normally.
@@ -338,7 +342,9 @@ Frame outcome
 ~~~~~~~~~~~~~
 
 Every PRB of every section of an accepted frame is written to the grid as it
-arrives, and its PRB is added to the frame's PRB mask. After the last beat:
+arrives, and each PRB of which at least one RE was written is added to the
+frame's PRB mask. PRBs that a truncated or malformed frame never reached stay
+out of its mask, so they keep what an earlier packet committed there. After the last beat:
 
 - a good frame commits its mask: the tracker marks those PRBs received, and the
   frame counts in ``FRAMES_GOOD``;
@@ -421,8 +427,8 @@ Drain port
      - One of the two words had an uncorrectable error.
 
 An accepted request returns 6 beats per PRB, one per cycle, starting with RE
-12 x ``drain_req_prb``. The first beat leaves at most 7 cycles after the
-request was accepted. ``drain_req_ready`` is high when the drain is idle and in
+12 x ``drain_req_prb``. If the request is accepted at clock edge t, the first
+beat is sampled at edge t + 7 at the latest. ``drain_req_ready`` is high when the drain is idle and in
 the cycle in which it issues the last read of the current request, so
 back-to-back requests stream two REs in every cycle.
 
