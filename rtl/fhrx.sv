@@ -242,7 +242,7 @@ module fhrx
   logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] re_addr;
   logic [NUM_PORTS-1:0][WORD_W-1:0]      re_data;
   logic [NUM_PORTS-1:0][TAG_W-1:0]       re_tag;
-  logic [NUM_PORTS-1:0]                  re_credit;
+  logic [NUM_PORTS-1:0][3:0]             re_credit;
   logic [NUM_PORTS-1:0]                  ev_valid;
   logic [NUM_PORTS-1:0][1:0]             ev_kind;
   logic [NUM_PORTS-1:0][TAG_W-1:0]       ev_tag;

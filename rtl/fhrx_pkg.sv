@@ -23,8 +23,9 @@ package fhrx_pkg;
   parameter int SYM_W = 19;
   parameter int TAG_W = 8;
 
-  // write credits from the crossbar queue to each partition
-  parameter int RE_CREDITS = 8;
+  // write credits from the crossbar queues to each partition, per lane and in all
+  parameter int LANE_CREDITS = 2;
+  parameter int RE_CREDITS = 4 * LANE_CREDITS;
 
   // scan chains
   parameter int PORT_SCAN_CHAINS = 4;

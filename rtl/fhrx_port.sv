@@ -26,7 +26,7 @@ module fhrx_port
   output logic [BANK_ADDR_W-1:0]      re_addr,
   output logic [WORD_W-1:0]           re_data,
   output logic [TAG_W-1:0]            re_tag,
-  input  logic                        re_credit,
+  input  logic [3:0]                  re_credit,
   input  logic                        re_grid_ready,
 
   // tracker events
@@ -66,6 +66,28 @@ module fhrx_port
     .rst_n      (core_rst_n),
     .rst_sync_n (core_rst_sync_n)
   );
+
+  // ------------------------------------------------------------------
+  // symbol time
+  // ------------------------------------------------------------------
+
+  // The symbol time is registered as it enters, because the symbol-number
+  // arithmetic behind it does not fit in what the input delay leaves of the
+  // period. The partition's tick comes one cycle after the tracker's, which the
+  // receive window allows.
+  logic             tick_q;
+  logic [SYM_W-1:0] current_q;
+  logic [1:0]       mu_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      tick_q <= 1'b0;
+    end else begin
+      tick_q <= sym_tick;
+    end
+    current_q <= sym_current;
+    mu_q <= sym_mu;
+  end
 
   // ------------------------------------------------------------------
   // input crossing and parser
@@ -125,7 +147,7 @@ module fhrx_port
   port_parse u_parse (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
-    .sym_mu            (sym_mu),
+    .sym_mu            (mu_q),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
     .beat_data         (beat_data),
@@ -187,9 +209,9 @@ module fhrx_port
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
-    .sym_tick           (sym_tick),
-    .sym_current        (sym_current),
-    .sym_mu             (sym_mu),
+    .sym_tick           (tick_q),
+    .sym_current        (current_q),
+    .sym_mu             (mu_q),
     .rec_valid          (rec_valid),
     .rec_ready          (rec_ready),
     .rec_kind           (rec_kind),

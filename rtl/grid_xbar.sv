@@ -1,10 +1,11 @@
 // Grid write crossbar with the bank arbiters and the grid clear.
-// Each partition's writes wait in an eight-entry queue that feeds four lanes,
-// one for each value of bank[1:0], so a partition keeps up to four writes in
-// flight on different banks and they retire out of order. Each bank has its own
-// arbiter, where a drain read wins outright and the partitions take turns in
-// round robin. The grant is registered, and the next cycle loads the bank
-// registers that drive the SRAM pins.
+// Each partition's writes wait in four lane queues, one for each value of
+// bank[1:0], and the head of each queue asks the arbiter of its bank directly.
+// A partition holds one credit per queue entry, so the queues never overflow, and
+// the credit goes back on the write's lane once the write has left for the pins.
+// Each bank has its own arbiter, where a drain read wins outright and the
+// partitions take turns in round robin. The grant is registered, and the next
+// cycle loads the bank registers that drive the SRAM pins.
 module grid_xbar
   import fhrx_pkg::*;
 (
@@ -17,7 +18,7 @@ module grid_xbar
   input  logic [NUM_PORTS-1:0][BANK_ADDR_W-1:0] re_addr,
   input  logic [NUM_PORTS-1:0][WORD_W-1:0]      re_data,
   input  logic [NUM_PORTS-1:0][TAG_W-1:0]       re_tag,
-  output logic [NUM_PORTS-1:0]                  re_credit,
+  output logic [NUM_PORTS-1:0][3:0]             re_credit,
   output logic                                  grid_ready,
 
   // slot owners
@@ -39,8 +40,8 @@ module grid_xbar
 
   localparam int LANES = 4;
   localparam int GROUPS = NUM_BANKS / LANES;
-  localparam int QUEUE_DEPTH = RE_CREDITS;
-  localparam int CREDIT_W = $clog2(RE_CREDITS + LANES + 1);
+  localparam int DEPTH = RE_CREDITS / LANES;
+  localparam int WRITE_LATENCY = 3;
   localparam int DROP_COUNT_W = $clog2(NUM_BANKS + 1);
   localparam int LATE_PENDING_W = 16;
   localparam logic [BANK_ADDR_W-1:0] LAST_ADDR = '1;
@@ -65,182 +66,130 @@ module grid_xbar
     end
   end
 
-  // lanes, seen by the bank arbiters
-  logic [NUM_PORTS-1:0][LANES-1:0]                  lane_valid;
-  logic [NUM_PORTS-1:0][LANES-1:0][GROUPS-1:0]      lane_group;
-  logic [NUM_PORTS-1:0][LANES-1:0][BANK_ADDR_W-1:0] lane_addr;
-  logic [NUM_PORTS-1:0][LANES-1:0][WORD_W-1:0]      lane_data;
-  logic [NUM_PORTS-1:0][LANES-1:0][TAG_W-1:0]       lane_tag;
-  logic [NUM_PORTS-1:0][LANES-1:0]                  lane_owned;
+  // queue heads, seen by the bank arbiters
+  logic [NUM_PORTS-1:0][LANES-1:0]                  head_valid;
+  logic [NUM_PORTS-1:0][LANES-1:0][1:0]             head_group;
+  logic [NUM_PORTS-1:0][LANES-1:0][BANK_ADDR_W-1:0] head_addr;
+  logic [NUM_PORTS-1:0][LANES-1:0][WORD_W-1:0]      head_data;
+  logic [NUM_PORTS-1:0][LANES-1:0]                  head_owned;
 
-  // writes that left for the pins, seen by the lanes
+  // writes that left for the pins, seen by the queues
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0]              bank_released;
   logic [NUM_BANKS-1:0]                             bank_dropped;
 
   // latency check only
+  logic [NUM_PORTS-1:0][LANES-1:0]                  lane_empty;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]              port_wants;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]              latency_start;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]              latency_contended;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-    logic [QUEUE_DEPTH-1:0]                  entry_valid;
-    logic [QUEUE_DEPTH-1:0][LANES-1:0]       entry_lane;
-    logic [QUEUE_DEPTH-1:0][GROUPS-1:0]      entry_group;
-    logic [QUEUE_DEPTH-1:0][BANK_ADDR_W-1:0] entry_addr;
-    logic [QUEUE_DEPTH-1:0][WORD_W-1:0]      entry_data;
-    logic [QUEUE_DEPTH-1:0][TAG_W-1:0]       entry_tag;
-    logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older;
-    logic [QUEUE_DEPTH-1:0]                  entry_free;
-    logic [QUEUE_DEPTH-1:0]                  entry_alloc;
-    logic [QUEUE_DEPTH-1:0]                  entry_leave;
-    logic [LANES-1:0][QUEUE_DEPTH-1:0]       lane_pick;
-    logic [LANES-1:0]                        lane_take;
-    logic [LANES-1:0]                        lane_release;
-    logic [LANES-1:0]                        lane_idle;
-    logic [CREDIT_W-1:0]                     credit_pending;
-    logic [CREDIT_W-1:0]                     credit_total;
-    logic                                    credit_return;
-
-    // enqueue into the lowest free entry
-    assign entry_free = ~entry_valid & (entry_valid + QUEUE_DEPTH'(1));
-    assign entry_alloc = (re_valid[port] && grid_ready) ? entry_free : '0;
-
-    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (entry_alloc[entry]) begin
-          entry_lane[entry] <= LANES'(1) << re_bank[port][1:0];
-          entry_group[entry] <= GROUPS'(1) << re_bank[port][3:2];
-          entry_addr[entry] <= re_addr[port];
-          entry_data[entry] <= re_data[port];
-          entry_tag[entry] <= re_tag[port];
-        end
-      end
-    end
-
-    // Row i of the age matrix holds the entries that arrived before entry i.
-    // Stale bits of empty entries are harmless, because the column is cleared
-    // when that entry is filled again.
-    always_ff @(posedge clk) begin
-      for (int row = 0; row < QUEUE_DEPTH; row++) begin
-        for (int column = 0; column < QUEUE_DEPTH; column++) begin
-          if (entry_alloc[column]) begin
-            entry_older[row][column] <= 1'b0;
-          end else if (entry_alloc[row]) begin
-            entry_older[row][column] <= entry_valid[column];
-          end
-        end
-      end
-    end
-
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic [QUEUE_DEPTH-1:0]  eligible;
-      logic [GROUPS-1:0]       group_released;
-      logic [GROUPS-1:0]       next_group;
-      logic [BANK_ADDR_W-1:0]  next_addr;
-      logic [WORD_W-1:0]       next_data;
-      logic [TAG_W-1:0]        next_tag;
+      logic                                push;
+      logic                                retire;
+      logic [GROUPS-1:0]                   group_released;
+      logic [DEPTH-1:0]                    entry_valid;
+      logic [DEPTH-1:0]                    kept;
+      logic [DEPTH-1:0]                    fill;
+      logic [DEPTH-1:0][1:0]               entry_group;
+      logic [DEPTH-1:0][BANK_ADDR_W-1:0]   entry_addr;
+      logic [DEPTH-1:0][WORD_W-1:0]        entry_data;
+      logic [DEPTH-1:0][TAG_W-1:0]         entry_tag;
 
-      // oldest entry of this lane
-      for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_pick
-        assign eligible[entry] = entry_valid[entry] && entry_lane[entry][lane];
-        assign lane_pick[lane][entry] = eligible[entry] && !(|(eligible & entry_older[entry]));
-      end
+      assign push = re_valid[port] && grid_ready && (re_bank[port][1:0] == 2'(lane));
 
       for (genvar group = 0; group < GROUPS; group++) begin : g_group
         assign group_released[group] = bank_released[group * LANES + lane][port];
       end
 
-      assign lane_release[lane] = |group_released;
-      assign lane_take[lane] = !lane_valid[port][lane] || lane_release[lane];
-      assign lane_idle[lane] = !lane_valid[port][lane] && !(|eligible);
+      assign retire = |group_released;
 
-      always_comb begin
-        next_group = '0;
-        next_addr = '0;
-        next_data = '0;
-        next_tag = '0;
-        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-          next_group |= entry_group[entry] & {GROUPS{lane_pick[lane][entry]}};
-          next_addr |= entry_addr[entry] & {BANK_ADDR_W{lane_pick[lane][entry]}};
-          next_data |= entry_data[entry] & {WORD_W{lane_pick[lane][entry]}};
-          next_tag |= entry_tag[entry] & {TAG_W{lane_pick[lane][entry]}};
+      // Entries move down one place as the head retires, and a new write goes
+      // into the lowest place left free, so entry 0 is always the head.
+      assign kept = retire ? (entry_valid >> 1) : entry_valid;
+
+      for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        if (entry == 0) begin : g_first
+          assign fill[entry] = push && !kept[entry];
+        end else begin : g_rest
+          assign fill[entry] = push && !kept[entry] && kept[entry - 1];
+        end
+
+        if (entry == DEPTH - 1) begin : g_last
+          always_ff @(posedge clk) begin
+            if (fill[entry]) begin
+              entry_group[entry] <= re_bank[port][3:2];
+              entry_addr[entry] <= re_addr[port];
+              entry_data[entry] <= re_data[port];
+              entry_tag[entry] <= re_tag[port];
+            end
+          end
+        end else begin : g_shift
+          always_ff @(posedge clk) begin
+            if (fill[entry]) begin
+              entry_group[entry] <= re_bank[port][3:2];
+              entry_addr[entry] <= re_addr[port];
+              entry_data[entry] <= re_data[port];
+              entry_tag[entry] <= re_tag[port];
+            end else if (retire && kept[entry]) begin
+              entry_group[entry] <= entry_group[entry + 1];
+              entry_addr[entry] <= entry_addr[entry + 1];
+              entry_data[entry] <= entry_data[entry + 1];
+              entry_tag[entry] <= entry_tag[entry + 1];
+            end
+          end
         end
       end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          lane_valid[port][lane] <= 1'b0;
-        end else if (lane_take[lane]) begin
-          lane_valid[port][lane] <= |eligible;
+          entry_valid <= '0;
+        end else begin
+          entry_valid <= kept | fill;
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (lane_take[lane] && (|eligible)) begin
-          lane_group[port][lane] <= next_group;
-          lane_addr[port][lane] <= next_addr;
-          lane_data[port][lane] <= next_data;
-          lane_tag[port][lane] <= next_tag;
-        end
-      end
+      assign head_valid[port][lane] = entry_valid[0];
+      assign head_group[port][lane] = entry_group[0];
+      assign head_addr[port][lane] = entry_addr[0];
+      assign head_data[port][lane] = entry_data[0];
 
       // tag check, ready for the cycle after the grant
       always_ff @(posedge clk) begin
-        lane_owned[port][lane] <= slot_open[lane_tag[port][lane][0]] && (slot_owner[lane_tag[port][lane][0]] == lane_tag[port][lane]);
+        head_owned[port][lane] <= slot_open[entry_tag[0][0]] && (slot_owner[entry_tag[0][0]] == entry_tag[0]);
       end
+
+      // one credit back on this lane for each write that left
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          re_credit[port][lane] <= 1'b0;
+        end else begin
+          re_credit[port][lane] <= retire;
+        end
+      end
+
+      assign lane_empty[port][lane] = (entry_valid == '0);
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_wants
+        logic [DEPTH-1:0] queued;
+        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queued
+          assign queued[entry] = entry_valid[entry] && (entry_group[entry] == 2'(group));
+        end
+        assign port_wants[port][group * LANES + lane] = |queued;
+      end
+
+      // the partition holds a credit for every write it sends on this lane
+      assert property (@(posedge clk) disable iff (!rst_n)
+        push |-> !entry_valid[DEPTH - 1]);
     end
 
-    always_comb begin
-      entry_leave = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        entry_leave |= lane_pick[lane] & {QUEUE_DEPTH{lane_take[lane]}};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_valid <= '0;
-      end else begin
-        entry_valid <= (entry_valid & ~entry_leave) | entry_alloc;
-      end
-    end
-
-    // Up to four lanes can retire in one cycle, but the partition takes one
-    // credit per cycle, so the rest wait here.
-    always_comb begin
-      credit_total = credit_pending;
-      for (int lane = 0; lane < LANES; lane++) begin
-        credit_total = credit_total + CREDIT_W'(lane_release[lane]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credit_pending <= '0;
-        credit_return <= 1'b0;
-      end else begin
-        credit_return <= credit_total != '0;
-        credit_pending <= credit_total - CREDIT_W'(credit_total != '0);
-      end
-    end
-
-    assign re_credit[port] = credit_return;
-
-    // Latency check. A write that finds its lane empty, and whose bank nobody
-    // else asks for in the next three cycles, must reach the pins four cycles
-    // after re_valid. A drain read counts as another request. The check's
+    // Latency check. A write that finds its queue empty, and whose bank no
+    // other partition asks for in the next cycle and no drain read takes in the
+    // cycle after, must reach the pins three cycles after re_valid. The check's
     // signals are kept at module level, because Verilator mixes up the $past
     // values of signals declared inside a generate loop.
-    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_wants
-      logic [QUEUE_DEPTH-1:0] queued;
-      for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queued
-        assign queued[entry] = entry_valid[entry] && entry_lane[entry][bank % LANES] && entry_group[entry][bank / LANES];
-      end
-      assign port_wants[port][bank] = (|queued) || (lane_valid[port][bank % LANES] && lane_group[port][bank % LANES][bank / LANES]);
-    end
-
     always_comb begin
-      latency_contended[port] = drain_rd;
+      latency_contended[port] = '0;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other != port) begin
           latency_contended[port] |= port_wants[other];
@@ -248,14 +197,14 @@ module grid_xbar
       end
     end
 
-    assign latency_start[port] = (re_valid[port] && grid_ready && lane_idle[re_bank[port][1:0]]) ? (NUM_BANKS'(1) << re_bank[port]) : '0;
+    assign latency_start[port] = (re_valid[port] && grid_ready && lane_empty[port][re_bank[port][1:0]]) ? (NUM_BANKS'(1) << re_bank[port]) : '0;
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      ($past(latency_start[port], 4) != '0) && (($past(latency_start[port], 4) & ($past(latency_contended[port], 3) | $past(latency_contended[port], 2) | $past(latency_contended[port], 1))) == '0)
-      |-> (bank_ce[$past(re_bank[port], 4)] && bank_we[$past(re_bank[port], 4)] && (bank_addr[$past(re_bank[port], 4)] == $past(re_addr[port], 4)) && (bank_wdata[$past(re_bank[port], 4)] == $past(re_data[port], 4))) || bank_dropped[$past(re_bank[port], 4)]);
+      ($past(latency_start[port], WRITE_LATENCY) != '0) && (($past(latency_start[port], WRITE_LATENCY) & ($past(latency_contended[port], WRITE_LATENCY - 1) | $past(drain_rd, WRITE_LATENCY - 2))) == '0)
+      |-> (bank_ce[$past(re_bank[port], WRITE_LATENCY)] && bank_we[$past(re_bank[port], WRITE_LATENCY)] && (bank_addr[$past(re_bank[port], WRITE_LATENCY)] == $past(re_addr[port], WRITE_LATENCY)) && (bank_wdata[$past(re_bank[port], WRITE_LATENCY)] == $past(re_data[port], WRITE_LATENCY))) || bank_dropped[$past(re_bank[port], WRITE_LATENCY)]);
 
-    // the partition holds a credit for every write, and sends none before the clear ends
-    assert property (@(posedge clk) disable iff (!rst_n) re_valid[port] |-> grid_ready && (entry_free != '0));
+    // no write before the clear ends
+    assert property (@(posedge clk) disable iff (!rst_n) re_valid[port] |-> grid_ready);
   end
 
   // bank arbiters and pin registers
@@ -278,10 +227,10 @@ module grid_xbar
     logic                   write_owned;
 
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_request
-      assign request[port] = lane_valid[port][LANE] && lane_group[port][LANE][GROUP];
+      assign request[port] = head_valid[port][LANE] && (head_group[port][LANE] == 2'(GROUP));
     end
 
-    // A lane keeps its write until the release comes back, so a granted or
+    // A head stays in its queue until the release comes back, so a granted or
     // released write must not ask again.
     assign contending = request & ~granted & ~bank_released[bank];
 
@@ -302,9 +251,9 @@ module grid_xbar
       write_data = '0;
       write_owned = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        write_addr |= lane_addr[port][LANE] & {BANK_ADDR_W{granted[port]}};
-        write_data |= lane_data[port][LANE] & {WORD_W{granted[port]}};
-        write_owned |= lane_owned[port][LANE] && granted[port];
+        write_addr |= head_addr[port][LANE] & {BANK_ADDR_W{granted[port]}};
+        write_data |= head_data[port][LANE] & {WORD_W{granted[port]}};
+        write_owned |= head_owned[port][LANE] && granted[port];
       end
     end
 

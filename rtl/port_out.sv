@@ -1,8 +1,8 @@
 // Partition output: maps each RE to its bank and word, encodes it, and sends it
-// while a write credit is left. Section markers build the frame's PRB mask, and
-// end and close markers become tracker events once every credit is home, that
-// is once every earlier write has been granted. Items wait in a two-entry queue
-// whose full flag holds the units upstream.
+// while a write credit of its lane (bank[1:0]) is left. Section markers build the
+// frame's PRB mask, and end and close markers become tracker events once every
+// credit of every lane is home, that is once every earlier write has been granted.
+// Items wait in a two-entry queue whose full flag holds the units upstream.
 module port_out
   import fhrx_pkg::*;
   import fhrx_ecc_pkg::*;
@@ -31,7 +31,7 @@ module port_out
   output logic [BANK_ADDR_W-1:0] re_addr,
   output logic [WORD_W-1:0]      re_data,
   output logic [TAG_W-1:0]       re_tag,
-  input  logic                   re_credit,
+  input  logic [3:0]             re_credit,
 
   // tracker events
   output logic                   ev_valid,
@@ -41,7 +41,8 @@ module port_out
   output logic [MASK_PRBS-1:0]   ev_mask
 );
 
-  localparam int CREDIT_W = $clog2(RE_CREDITS + 1);
+  localparam int LANES = 4;
+  localparam int CREDIT_W = $clog2(LANE_CREDITS + 1);
 
   typedef struct packed {
     token_kind_t            kind;
@@ -88,7 +89,7 @@ module port_out
   entry_t     head;
   logic       head_valid;
 
-  // in_ready holds every unit upstream, so it comes straight from a flop.
+  // in_ready holds every unit upstream and is taken straight from a flop.
   logic       ready_q;
   logic [1:0] used_next;
 
@@ -126,27 +127,36 @@ module port_out
   // credits and head decisions
   // ------------------------------------------------------------------
 
-  logic [CREDIT_W-1:0] credits_q;
-  logic                credits_home;
-  logic                send_write;
-  logic                take_section;
-  logic                send_event;
-  logic                send_end;
+  logic [LANES-1:0][CREDIT_W-1:0] credits_q;
+  logic [LANES-1:0]               lane_ready;
+  logic [LANES-1:0]               lane_home;
+  logic [LANES-1:0]               lane_sent;
+  logic                           credits_home;
+  logic                           send_write;
+  logic                           take_section;
+  logic                           send_event;
+  logic                           send_end;
 
-  assign credits_home = (credits_q == CREDIT_W'(RE_CREDITS));
-  assign send_write = head_valid && (head.kind == TOK_DATA) && (credits_q != '0);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_ready[lane] = (credits_q[lane] != '0);
+    assign lane_home[lane] = (credits_q[lane] == CREDIT_W'(LANE_CREDITS));
+    assign lane_sent[lane] = send_write && (head.bank[1:0] == 2'(lane));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits_q[lane] <= CREDIT_W'(LANE_CREDITS);
+      end else begin
+        credits_q[lane] <= credits_q[lane] - CREDIT_W'(lane_sent[lane]) + CREDIT_W'(re_credit[lane]);
+      end
+    end
+  end
+
+  assign credits_home = &lane_home;
+  assign send_write = head_valid && (head.kind == TOK_DATA) && lane_ready[head.bank[1:0]];
   assign take_section = head_valid && (head.kind == TOK_SECTION);
   assign send_end = head_valid && (head.kind == TOK_END) && credits_home;
   assign send_event = send_end || (head_valid && (head.kind == TOK_CLOSE) && credits_home);
   assign pop = send_write || take_section || send_event;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits_q <= CREDIT_W'(RE_CREDITS);
-    end else begin
-      credits_q <= credits_q - CREDIT_W'(send_write) + CREDIT_W'(re_credit);
-    end
-  end
 
   // ------------------------------------------------------------------
   // frame PRB mask
