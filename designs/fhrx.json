@@ -155,7 +155,8 @@
  "spec": "doc/interface.rst",
  "model": "model/slot_life.m",
  "macros": [
-  "fakeram7_2048x39"
+  "fakeram7_2048x39",
+  "fhrx_port"
  ],
  "platform": "asap7",
  "flow": {
