@@ -41,9 +41,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Drivers and loads of every port: a BUFx2 outside, and 10 fF of board-side
-# wire and one input.
+# Every other port and mode, the functional ports in shift mode among
+# them, keeps at least the drain budget outside, with a BUFx2 driving it
+# and 10 fF of wire and one input as its load.
 [[timing.port]]
 name = ["*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10

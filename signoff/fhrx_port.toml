@@ -43,3 +43,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Every other port and mode, the scan ports in the functional mode and the
+# functional ports in shift mode among them, keeps at least the east-side
+# budget, and the same driver and load.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
