@@ -189,6 +189,7 @@ module fhrx
     .cfg_stream_enable (cfg_stream_enable),
     .core_clk (core_root_clk),
     .core_rst_n (core_root_rst_n),
+    .scan_en (scan_en),
     .grid_ready (grid_ready),
     .count_late_write (late_write),
     .count_late_events (count_late_events),
@@ -568,6 +569,7 @@ module fhrx
   grid_xbar u_xbar (
     .clk (core_root_clk),
     .rst_n (core_root_rst_n),
+    .scan_en (scan_en),
     .re_valid (re_valid),
     .re_bank (re_bank),
     .re_addr (re_addr),

@@ -309,9 +309,9 @@ module fhrx_drain
   end
 
   // first beat seven cycles after acceptance
-  assert property (@(posedge clk) disable iff (!rst_n) $past(accept, 7) |-> drain_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(accept, 7) |-> drain_valid);
 
   // a new request never meets a running one
-  assert property (@(posedge clk) disable iff (!rst_n) !(request_new && gen_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(request_new && gen_active));
 
 endmodule

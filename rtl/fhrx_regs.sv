@@ -38,6 +38,7 @@ module fhrx_regs
   // core clock
   input  logic                             core_clk,
   input  logic                             core_rst_n,
+  input  logic                             scan_en,
 
   // core-side status and counter increments
   input  logic                             grid_ready,
@@ -383,6 +384,36 @@ module fhrx_regs
     end
   end
 
+  // partition answers
+  // One register per partition, which is placed in the spine level with it, so
+  // that the run to the bridge starts at a flop. The bridge waits for the
+  // answer however long it takes, so it needs no change for the extra cycle.
+  logic [NUM_PORTS-1:0]       part_ack_q;
+  logic [NUM_PORTS-1:0][31:0] part_rdata_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      part_ack_q <= '0;
+    end else begin
+      part_ack_q <= part_ack;
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_answer
+    logic answer_clk;
+
+    fhrx_clock_gate u_answer_gate (
+      .clk (core_clk),
+      .enable (part_ack[port]),
+      .test_en (scan_en),
+      .gclk (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      part_rdata_q[port] <= part_rdata[port];
+    end
+  end
+
   // bridge, core half
   // While either side is in reset the core half follows the request toggle,
   // so that no request is seen and no answer is given when both run again.
@@ -410,7 +441,7 @@ module fhrx_regs
             answer_toggle_q <= request_toggle_q;
           end
         end
-      end else if (part_ack[part_select_q]) begin
+      end else if (part_ack_q[part_select_q]) begin
         part_busy_q <= 1'b0;
         answer_toggle_q <= seen_toggle_q;
       end
@@ -424,8 +455,8 @@ module fhrx_regs
       part_addr <= request_addr_q[9:2];
       part_wdata <= w_data_q;
       answer_data_q <= top_rdata;
-    end else if (part_busy_q && part_ack[part_select_q]) begin
-      answer_data_q <= request_write_q ? '0 : part_rdata[part_select_q];
+    end else if (part_busy_q && part_ack_q[part_select_q]) begin
+      answer_data_q <= request_write_q ? '0 : part_rdata_q[part_select_q];
     end
   end
 

@@ -1,5 +1,6 @@
 // Completion tracker: slot ownership, the per-PRB bitmaps and the report stream.
-// Events wait in a two-entry queue per partition and are applied in the order of
+// Each partition's events are registered in the spine beside the partition, then
+// wait in a two-entry queue per partition and are applied in the order of
 // their arrival cycles, one per slot and cycle: commits and invalidates change one
 // bitmap row, close markers close the slot, and events for a symbol that owns no
 // open slot become late-data beats. A closing or forced slot is reduced to lost
@@ -74,6 +75,38 @@ module fhrx_tracker
   end
 
   // ---------------------------------------------------------------------------
+  // Event input registers
+
+  // One register per partition, which is placed in the spine level with it, so
+  // that the long run east to the queues starts at a flop. Events keep their
+  // order and reach the queues one cycle later.
+  logic [NUM_PORTS-1:0]   arrival_valid_q;
+  event_t [NUM_PORTS-1:0] arrival_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid_q <= '0;
+    end else begin
+      arrival_valid_q <= ev_valid;
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_input
+    logic input_clk;
+
+    fhrx_clock_gate u_input_gate (
+      .clk (clk),
+      .enable (ev_valid[port]),
+      .test_en (scan_en),
+      .gclk (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      arrival_q[port] <= {ev_kind[port], ev_tag[port], ev_stream[port], ev_mask[port]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Event queues
 
   event_t [NUM_PORTS-1:0]              head;
@@ -81,14 +114,12 @@ module fhrx_tracker
   logic [NUM_PORTS-1:0]                pop;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_queue
-    event_t     arrival;
     event_t     head_q;
     event_t     second_q;
     logic [1:0] fill_q;
     logic       push;
 
-    assign arrival = {ev_kind[port], ev_tag[port], ev_stream[port], ev_mask[port]};
-    assign push = ev_valid[port];
+    assign push = arrival_valid_q[port];
     assign pop[port] = grant[0][port] | grant[1][port];
 
     always_ff @(posedge clk) begin
@@ -127,17 +158,17 @@ module fhrx_tracker
     );
 
     always_ff @(posedge head_clk) begin
-      head_q <= (fill_q == 2'd2) ? second_q : arrival;
+      head_q <= (fill_q == 2'd2) ? second_q : arrival_q[port];
     end
 
     always_ff @(posedge second_clk) begin
-      second_q <= arrival;
+      second_q <= arrival_q[port];
     end
 
     assign head[port] = head_q;
 
     // A partition that runs more than two events ahead of the tracker loses one.
-    queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop[port] && fill_q == 2'd2));
+    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop[port] && fill_q == 2'd2));
   end
 
   // arrival order
@@ -178,7 +209,7 @@ module fhrx_tracker
     end
   endfunction
 
-  assign arrivals = (ev_valid != '0);
+  assign arrivals = (arrival_valid_q != '0);
   assign batch_rest = batch_q & ~pop;
   assign batch_last = at_most_one(request[0]) && at_most_one(request[1]);
   assign order_pop = batch_last && (order_fill_q != 5'd0);
@@ -196,7 +227,7 @@ module fhrx_tracker
       end else if (order_fill_q != 5'd0) begin
         batch_q <= order_q[order_read_q];
       end else begin
-        batch_q <= ev_valid;
+        batch_q <= arrival_valid_q;
       end
       order_write_q <= order_write_q + 4'(order_push);
       order_read_q <= order_read_q + 4'(order_pop);
@@ -206,11 +237,11 @@ module fhrx_tracker
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_q[order_write_q] <= ev_valid;
+      order_q[order_write_q] <= arrival_valid_q;
     end
   end
 
-  order_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(order_push && !order_pop && order_fill_q == 5'(ORDER_DEPTH)));
+  order_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(order_push && !order_pop && order_fill_q == 5'(ORDER_DEPTH)));
 
   // ---------------------------------------------------------------------------
   // Slot lanes

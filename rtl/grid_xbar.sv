@@ -11,6 +11,7 @@ module grid_xbar
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // partition writes
   input  logic [NUM_PORTS-1:0]                  re_valid,
@@ -109,29 +110,42 @@ module grid_xbar
       assign kept = retire ? (entry_valid >> 1) : entry_valid;
 
       for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic load;
+        logic entry_clk;
+
         if (entry == 0) begin : g_first
           assign fill[entry] = push && !kept[entry];
         end else begin : g_rest
           assign fill[entry] = push && !kept[entry] && kept[entry - 1];
         end
 
+        // entry clock gate
+        fhrx_clock_gate u_entry_gate (
+          .clk (clk),
+          .enable (load),
+          .test_en (scan_en),
+          .gclk (entry_clk)
+        );
+
         if (entry == DEPTH - 1) begin : g_last
-          always_ff @(posedge clk) begin
-            if (fill[entry]) begin
-              entry_group[entry] <= re_bank[port][3:2];
-              entry_addr[entry] <= re_addr[port];
-              entry_data[entry] <= re_data[port];
-              entry_tag[entry] <= re_tag[port];
-            end
+          assign load = fill[entry];
+
+          always_ff @(posedge entry_clk) begin
+            entry_group[entry] <= re_bank[port][3:2];
+            entry_addr[entry] <= re_addr[port];
+            entry_data[entry] <= re_data[port];
+            entry_tag[entry] <= re_tag[port];
           end
         end else begin : g_shift
-          always_ff @(posedge clk) begin
+          assign load = fill[entry] || (retire && kept[entry]);
+
+          always_ff @(posedge entry_clk) begin
             if (fill[entry]) begin
               entry_group[entry] <= re_bank[port][3:2];
               entry_addr[entry] <= re_addr[port];
               entry_data[entry] <= re_data[port];
               entry_tag[entry] <= re_tag[port];
-            end else if (retire && kept[entry]) begin
+            end else begin
               entry_group[entry] <= entry_group[entry + 1];
               entry_addr[entry] <= entry_addr[entry + 1];
               entry_data[entry] <= entry_data[entry + 1];
@@ -179,7 +193,7 @@ module grid_xbar
       end
 
       // the partition holds a credit for every write it sends on this lane
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         push |-> !entry_valid[DEPTH - 1]);
     end
 
@@ -199,12 +213,12 @@ module grid_xbar
 
     assign latency_start[port] = (re_valid[port] && grid_ready && lane_empty[port][re_bank[port][1:0]]) ? (NUM_BANKS'(1) << re_bank[port]) : '0;
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ($past(latency_start[port], WRITE_LATENCY) != '0) && (($past(latency_start[port], WRITE_LATENCY) & ($past(latency_contended[port], WRITE_LATENCY - 1) | $past(drain_rd, WRITE_LATENCY - 2))) == '0)
       |-> (bank_ce[$past(re_bank[port], WRITE_LATENCY)] && bank_we[$past(re_bank[port], WRITE_LATENCY)] && (bank_addr[$past(re_bank[port], WRITE_LATENCY)] == $past(re_addr[port], WRITE_LATENCY)) && (bank_wdata[$past(re_bank[port], WRITE_LATENCY)] == $past(re_data[port], WRITE_LATENCY))) || bank_dropped[$past(re_bank[port], WRITE_LATENCY)]);
 
     // no write before the clear ends
-    assert property (@(posedge clk) disable iff (!rst_n) re_valid[port] |-> grid_ready);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) re_valid[port] |-> grid_ready);
   end
 
   // bank arbiters and pin registers

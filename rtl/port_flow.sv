@@ -137,8 +137,10 @@ module port_flow
   // ------------------------------------------------------------------
 
   // The bounds are worked out over two cycles after sym_tick, and the stage
-  // moves to the new accepting symbol only when they are ready.
-  logic [SYM_W-1:0] period;
+  // moves to the new accepting symbol only when they are ready. The period is
+  // registered to keep the shift by mu out of the bound arithmetic, which is
+  // safe because mu is static.
+  logic [SYM_W-1:0] period_q;
   logic [SYM_W-1:0] half_period;
   logic             tick_q;
   logic [SYM_W-1:0] tick_symbol_q;
@@ -147,8 +149,11 @@ module port_flow
   logic [SYM_W-1:0] bounds_previous_q;
   logic [SYM_W-1:0] bounds_oldest_sum_q;
 
-  assign period = SYMBOL_PERIOD << sym_mu;
-  assign half_period = period >> 1;
+  always_ff @(posedge clk) begin
+    period_q <= SYMBOL_PERIOD << sym_mu;
+  end
+
+  assign half_period = period_q >> 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +168,7 @@ module port_flow
     end
     if (tick_q) begin
       bounds_symbol_q <= tick_symbol_q;
-      bounds_previous_q <= tick_symbol_q == '0 ? period - SYM_W'(1) : tick_symbol_q - SYM_W'(1);
+      bounds_previous_q <= tick_symbol_q == '0 ? period_q - SYM_W'(1) : tick_symbol_q - SYM_W'(1);
       bounds_oldest_sum_q <= tick_symbol_q + half_period + SYM_W'(1);
     end
   end
@@ -187,8 +192,8 @@ module port_flow
     if (new_symbol) begin
       accepting_q <= bounds_symbol_q;
       previous_q <= bounds_previous_q;
-      if (bounds_oldest_sum_q >= period) begin
-        oldest_q <= bounds_oldest_sum_q - period;
+      if (bounds_oldest_sum_q >= period_q) begin
+        oldest_q <= bounds_oldest_sum_q - period_q;
         late_wraps_q <= 1'b0;
       end else begin
         oldest_q <= bounds_oldest_sum_q;

@@ -1,7 +1,9 @@
 // Partition output: maps each RE to its bank and word, encodes it, and sends it
-// while a write credit of its lane (bank[1:0]) is left. Section markers build the
-// frame's PRB mask, and end and close markers become tracker events once every
-// credit of every lane is home, that is once every earlier write has been granted.
+// while a write credit of its lane (bank[1:0]) is left. Every PRB that gets a
+// write joins the frame's PRB mask (a late frame has no data and takes its
+// sections' ranges instead), and end and close markers become tracker events once
+// every credit of every lane is home, that is once every earlier write has been
+// granted.
 // Items wait in a two-entry queue whose full flag holds the units upstream.
 module port_out
   import fhrx_pkg::*;
@@ -165,6 +167,7 @@ module port_out
   logic [MASK_PRBS-1:0] section_prbs;
   logic [MASK_PRBS-1:0] frame_mask_q;
   logic [3:0]           frame_stream_q;
+  logic                 take_late;
   logic                 mask_enable;
   logic                 mask_clock;
 
@@ -179,8 +182,45 @@ module port_out
   endfunction
 
   assign section_prbs = prbs_from(head.prb_first) & ~prbs_from(head.prb_end);
+  assign take_late = take_section && head.late;
 
-  assign mask_enable = take_section || send_end || !rst_n;
+  // written PRBs
+  // A section's REs come in order from RE 12 x prb_first on, so a PRB count and
+  // an RE count follow the writes. A PRB is marked in the cycle after its first
+  // RE is sent. The end marker waits for that write's credit, which takes
+  // longer, so the mark always lands before the mask is sent.
+  logic [6:0]           write_prb_q;
+  logic [3:0]           write_re_q;
+  logic                 mark_q;
+  logic [6:0]           mark_prb_q;
+  logic [MASK_PRBS-1:0] mark_bit;
+
+  always_ff @(posedge clk) begin
+    if (take_section) begin
+      write_prb_q <= head.prb_first;
+      write_re_q <= '0;
+    end else if (send_write) begin
+      if (write_re_q == 4'(RES_PER_PRB - 1)) begin
+        write_prb_q <= write_prb_q + 7'd1;
+        write_re_q <= '0;
+      end else begin
+        write_re_q <= write_re_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_q <= 1'b0;
+    end else begin
+      mark_q <= send_write && (write_re_q == '0);
+    end
+    mark_prb_q <= write_prb_q;
+  end
+
+  assign mark_bit = MASK_PRBS'(1) << mark_prb_q;
+
+  assign mask_enable = take_late || mark_q || send_end || !rst_n;
 
   fhrx_clock_gate u_mask_gate (
     .clk     (clk),
@@ -192,8 +232,8 @@ module port_out
   always_ff @(posedge mask_clock) begin
     if (!rst_n || send_end) begin
       frame_mask_q <= '0;
-    end else if (take_section) begin
-      frame_mask_q <= frame_mask_q | section_prbs;
+    end else begin
+      frame_mask_q <= frame_mask_q | (take_late ? section_prbs : '0) | (mark_q ? mark_bit : '0);
     end
   end
 
@@ -202,6 +242,8 @@ module port_out
       frame_stream_q <= head.stream;
     end
   end
+
+  mark_before_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mark_q && send_end));
 
   // ------------------------------------------------------------------
   // output registers
