@@ -1,7 +1,7 @@
 package fhrx_pkg;
 
   // flow table
-  parameter int FLOW_ENTRIES = 32;
+  parameter int FLOW_ENTRIES = 16;
   parameter int FLOW_INDEX_W = $clog2(FLOW_ENTRIES);
 
   // system sizes

@@ -5,7 +5,7 @@ module fhrx_tb;
 
   import fhrx_tb_pkg::*;
 
-  localparam int FLOW_ENTRIES = 32;
+  localparam int FLOW_ENTRIES = fhrx_pkg::FLOW_ENTRIES;
   localparam int SLOT_EMPTY = 0;
   localparam int SLOT_OPEN = 1;
   localparam int SLOT_CLOSED = 2;
