@@ -32,3 +32,6 @@ define synthesize
 	@mv $(5).tmp $(5)
 	@grep -h FLOW-040 $(6)/synth.log
 endef
+
+# Equivalence of the placed partition
+include tools/equivalence.mk
