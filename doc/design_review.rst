@@ -5,8 +5,11 @@ Each row is a fault that a review of Firecrest-FHRX plan showed with a concrete
 case, together with the fix the plan took. Rows R1 to R8 come from the first
 review, which also recomputed the area, pin, wiring, latency and port budgets
 and found them sound. Rows R9 to R14 come from a second review of the revised
-plan, whose cases were worked by reading, with nothing run. Bench runs are
-named by their ``+test`` plusarg.
+plan, whose cases were worked by reading, with nothing run. Rows R15 to R20
+come from later work that changed the design. R15 to R18 are counterexamples
+of the reference models, given with the model constant that brings each one
+back, R19 is a failure of a bench run, and R20 is the top's first synthesis.
+Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,79 @@ named by their ``+test`` plusarg.
        late flag. ``port_out`` sends a late event with the PRB mask, which the
        tracker reports whenever it arrives.
      - ``+test=sequence``, late packets
+   * - R15
+     - The expected-sequence update was made when the frame end left F3. Two
+       frames of flow 0 with sequence number 0, the second header one cycle
+       behind the first frame's end record, found the second header's F2 read
+       a cycle ahead of the update, so the bypass missed it.
+     - high, a duplicate packet is accepted and written, and the next packet
+       in order counts as a gap
+     - The update is made as the frame end passes the F3 decision, so the
+       header right behind it is in F1 and its F2 read takes the bypass.
+     - flow-table model, ``UPDATE_AT_DECISION = 0`` brings the trace back.
+       The bench's duplicates (``+test=sequence``) arrive at wire spacing and
+       do not reach the one-cycle case.
+   * - R16
+     - A ``FLOW_ENTRY`` write in the cycle of the F1 compare, for example one
+       that clears the enable of entry 0, was seen by the F2 read but not by
+       the registered hit. The packet was accepted on the disabled entry and
+       updated it, and an entry moved to another eAxC ID and stream took the
+       packet into the new stream.
+     - medium, needs a software write to a live entry, but data lands in the
+       wrong stream
+     - A ``FLOW_ENTRY`` write recomputes the written entry's hit bit for the
+       header held in F1, so the lookup takes effect at the F2 read. A write
+       from the F2 read on sets the frame's written flag and cancels its
+       update.
+     - flow-table model, ``HIT_WRITE_BYPASS = 0`` brings the trace back. No
+       bench run sweeps the write over the lookup cycles.
+   * - R17
+     - Close markers whose tag owns no open slot had no rule. Every port sends
+       one for the symbol before the first tick after a core reset, and a
+       stalled port sends one for a symbol already reported as forced. A
+       tracker that counted markers per slot would count the stale one for
+       k + 2 and could close k + 2 ahead of that port's commits.
+     - high, a symbol could be reported before its data is committed
+     - Such a marker is ignored by rule. The tracker compares each marker's
+       tag with the slot's owner and counts it only when they match.
+     - slot model, ``STRICT_MARKERS = 1`` makes the marker an error. Every
+       bench run passes the first tick, where the scoreboard fails any report
+       for a symbol that owns no open slot, and ``+test=review`` sends a
+       marker after a forced report.
+   * - R18
+     - A good frame on port 0 and a bad frame on port 1 cover the same PRB of
+       one stream in one symbol. Port 1's invalidate arrives first, port 0's
+       commit later, and the symbol closes with the PRB received and the bad
+       frame's data in its word.
+     - low, only a configuration that maps one stream to two ports reaches it
+     - No fix. A stream belongs to one port (Firecrest-FHRX interface,
+       section Where requests meet), and where two ports deliver one PRB the
+       last commit or invalidate to arrive decides its status.
+     - slot model, ``STICKY_INVALIDATE = 0`` gives the trace. The design
+       follows that setting, and the model file keeps the value 1.
+       ``+test=sections`` checks that a later commit marks the PRB received.
+   * - R19
+     - A frame of 85 PRBs over PRBs that earlier packets had committed was cut
+       by ``rx_rst_n`` after about 150 beats. Its mask came from the section
+       header, so the invalidate also cleared the PRBs it never reached, and
+       group 21 reported lost although its word was intact.
+     - medium, good data is reported lost, and nothing stale is reported
+       received
+     - The mask is built from the written PRBs. A PRB joins the mask when its
+       first RE is written, and a late frame, which writes nothing, takes its
+       sections' ranges.
+     - ``+test=reset_rx``
+   * - R20
+     - The top's first netlist had 66,029 cells against the planned 18,000,
+       about 38,000 of them in the crossbar. Each partition's eight-entry queue
+       picked the oldest entry of each of its four lanes through an 8:1
+       selection and an age matrix, and copied it into a lane register that
+       faced the arbiters.
+     - medium, a size miss with no functional fault
+     - Each partition gets four lane FIFOs of two entries, one per
+       ``re_bank[1:0]``, whose heads go straight to the bank arbiters, and
+       credits are returned per lane (2 per lane, 8 in all). The crossbar fell
+       to about 21,700 cells, and to about 17,200 with its entry registers
+       behind clock gates. This replaces the queue of R6.
+     - top synthesis (46,235 cells), the crossbar's latency assertion,
+       ``+test=workload``

@@ -302,7 +302,7 @@ Early and late packets count in neither ``FRAMES_GOOD`` nor ``FRAMES_BAD``.
 Flow table and sequence numbers
 -------------------------------
 
-Each port has a flow table of ``FLOW_ENTRIES`` entries (32 in this build). An
+Each port has a flow table of ``FLOW_ENTRIES`` entries (16 in this build). An
 entry holds an eAxC ID, a stream number (0 to 15), an expected sequence number
 and an enable. A packet's PC_ID is looked up among the enabled entries; where
 several match, the lowest index wins. A packet with no match is dropped and
@@ -380,8 +380,11 @@ When the close markers of all eight ports for symbol a - 1 have arrived, its
 slot closes and its symbol report is sent. A closed slot can be drained until
 the next tick, which hands the slot to a + 1. That tick is the drain deadline.
 
-A write whose tag is not the owner of an open slot is dropped and counted in
-``LATE_WRITES``. A close marker whose tag is not the owner of an open slot is
+A write whose tag is not the owner of an open slot when its bank's arbiter
+picks it is dropped and counted in ``LATE_WRITES``. A write picked in the
+cycle of a tick can still land in the slot that the tick passed on; the new
+owner has not committed that word, so it is reported lost until the new owner
+writes it. Words of a PRB that its symbol did not commit can hold older data. A close marker whose tag is not the owner of an open slot is
 ignored; this happens at the first tick after a core reset, for the symbol
 before it, and for a symbol that was already reported as forced. A commit or invalidate whose tag is not the owner of an open
 slot is dropped, counted in ``LATE_EVENTS``, and reported as late data.
@@ -477,8 +480,8 @@ group below ``PRB_COUNT`` is not marked received. Groups wholly at or above
 ``PRB_COUNT``, and every group of a stream whose ``STREAM_ENABLE`` bit is
 clear, read 0. A forced report has the same form.
 
-A late-data beat names the symbol and stream of a late packet or a late commit,
-with the groups that its PRBs touch. Late-data beats wait while a symbol report
+A late-data beat names the symbol and stream of a late packet, or of a commit
+or invalidate that found no open slot, with the groups that its PRBs touch. Late-data beats wait while a symbol report
 is sent. Up to 8 wait; beyond that they are dropped and counted in
 ``REPORTS_DROPPED``.
 
@@ -730,8 +733,8 @@ partition's ``core_clk`` and ``rx_clk`` pins carry ``scan_clk``.
      - Bank, word address, codeword and symbol tag of the write.
    * - ``re_credit[3:0]``
      - in
-     - Bit l returns one credit of lane l, when the crossbar grants a write of
-       this partition on that lane. The partition holds 2 credits of each lane
+     - Bit l returns one credit of lane l, two cycles after the crossbar has
+       granted a write of this partition on that lane. The partition holds 2 credits of each lane
        after reset, 8 in all.
    * - ``re_grid_ready``
      - in

@@ -9,9 +9,12 @@ Debian packages when it is missing. The models are not part of continuous
 integration.
 
 Each model has a few constants near its top that select a design choice. The
-values in the files are the ones the RTL should follow, and the other values
-reproduce the counterexamples below, for example
-``make model-slot_life MODEL_SET="STICKY_INVALIDATE=0"``.
+values in the files are the ones the models were checked with, and the other
+values reproduce the counterexamples below, for example
+``make model-slot_life MODEL_SET="STICKY_INVALIDATE=0"``. The RTL follows the
+files' values except in two places where the design has since moved. It has
+no sticky invalidate, and a frame invalidates only the PRBs it wrote. Both are
+explained under `Decisions`_.
 
 Slot life cycle
 ---------------
@@ -21,11 +24,11 @@ for the accepting symbol (good or bad, with a PRB mask of one or two
 sections) or late frames for the symbol before it, issues one write per PRB
 while it holds a credit, and sends a commit, invalidate, late-data or close
 event only when all its credits are home. A bad frame can stop writing at any
-point and still invalidates its whole mask. Each port has its own queue at
-the crossbar, and the bank grants any queued write, so writes of one port to
-different banks land out of order. The tracker holds the owner, state, received
-bitmap and close markers of each slot and sends symbol reports. The tick can
-fire at any time. The drain takes a request for any tag and checks ownership
+point and still invalidates its whole mask, which is coarser than the design's
+rule. Each port has its own queue at the crossbar, and the bank grants any
+queued write, so writes of one port to different banks land out of order. The
+tracker holds the owner, state, received bitmap and close markers of each slot
+and sends symbol reports. The tick can fire at any time. The drain takes a request for any tag and checks ownership
 again for its beat, which can come after later ticks.
 
 .. list-table::
@@ -68,9 +71,11 @@ reaches its bank within a few cycles and a symbol lasts thousands of cycles.
 What the model leaves out:
 
 - the grant and the SRAM write are one step, so the ownership check and the
-  write see the same slot state (the RTL must check ownership in the cycle of
-  the write, or cancel a write when a tick falls between grant and write);
-- events reach the tracker at once, and two events never arrive in one cycle;
+  write see the same slot state (the RTL checks at the grant, see
+  `Decisions`_);
+- events reach the tracker at once, and two events never arrive in one cycle
+  (the RTL queues them and applies the commits of one arrival cycle before its
+  invalidates);
 - the drain returns one beat per request, and a drain read and a write on one
   bank are separate steps;
 - the report stream, its late-data queue, counters and ECC;
@@ -293,20 +298,23 @@ cycles.
    * - 8
      - symbol 0 closes with PRB 0 received and the bad frame's data in its word
 
-We keep a per-PRB invalidated bit for each symbol, cleared at the tick. Once a
-frame has invalidated a PRB, later commits in the same symbol leave it lost.
-This costs a good PRB only when two ports send the same PRB of one stream in
-one symbol, which a correct configuration does not do. For a bench run, map
-flows on two ports to the same stream and send a good frame on port 0 and a
-frame with ``tuser`` set on port 1 over the same PRB, with port 0's frame made longer (more
-PRBs) so that its commit arrives after port 1's invalidate. The symbol report
-must mark the PRB's group lost.
+The model's file keeps ``STICKY_INVALIDATE = 1``, a per-PRB invalidated bit
+for each symbol, cleared at the tick, so that once a frame has invalidated a
+PRB, later commits in the same symbol leave it lost. The design does not have
+this bit. It behaves as ``STICKY_INVALIDATE = 0``, and the last commit or
+invalidate to arrive decides a PRB's status. The trace above needs two ports
+that deliver the same PRB of one stream in one symbol, and the interface rules
+that out, because a stream belongs to one port (Firecrest-FHRX interface,
+section Where requests meet). The model has a single stream and cannot express
+that rule, so its check passes only with the bit. The bench's ``sections`` run
+checks the design's rule with a good frame that follows a bad one over the
+same PRBs on one port and must leave them received.
 
 Decisions
 ---------
 
-Where the specification was silent, the models take the following, and the RTL
-should match.
+Where the specification was silent, the models take the following. The RTL
+matches them except where a point says otherwise.
 
 - A software write in the same cycle as a frame's F2 read sets that frame's
   written flag, because the read returned the value before the write.
@@ -314,10 +322,24 @@ should match.
   read through the bypass in that cycle still takes U's value, and its written
   flag is set, so the value that software wrote stands.
 - The pipeline holds as a whole whenever port_unpack is not ready, also with
-  F3 empty.
-- A truncated or malformed frame invalidates its whole mask, PRBs it never
-  wrote included.
+  F3 empty. In the RTL, F3 holds two tokens, and F0 to F2 hold only while both
+  are full. The model picks its hold cycles freely, so this pattern is among
+  those it checks.
+- In the model, a truncated or malformed frame invalidates its whole mask,
+  PRBs it never wrote included. This no longer matches the design. The RTL
+  adds a PRB to the mask when its first RE is written, so the PRBs that a
+  truncated frame never reached keep what an earlier packet committed there.
+  The model keeps the coarser rule. It is safe for ownership, since it can only
+  mark more PRBs lost, but it is not the design's rule, and the finer rule is
+  checked by the bench's ``reset_rx`` run, not by the model.
 - Close markers of a symbol that owns no open slot are dropped (the two
   findings above).
+- In the model, a PRB once invalidated stays lost for the rest of its symbol.
+  The design has no such bit (see the finding above).
 - The ownership check of a write is made in the cycle in which the word is
-  written.
+  written. The RTL makes it from the slot state of the cycle in which the bank
+  arbiter picks the write, and the SRAM writes the word two cycles later. A
+  write of a forced symbol k that passes the check just before the tick can
+  therefore land in the slot that k + 2 has taken. This is harmless, because
+  the slot still holds the words of k, and k + 2 writes a word long before it
+  can commit that PRB. The model does not cover this window.

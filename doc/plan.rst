@@ -22,28 +22,68 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, first estimate
+     - Cells, synthesized (SS)
      - Sizing parameter
    * - Port partition
      - ``fhrx_port``
      - ``u_port0`` to ``u_port7`` in ``fhrx``
      - 23,000 each
-     - ``FLOW_ENTRIES``
+     - 19,046 each
+     - ``FLOW_ENTRIES`` = 16
    * - Top
      - ``fhrx``
      - one
-     - 18,000 of its own, 8 x 23,000 + 18,000 = 202,000 in all
+     - 18,000 of its own
+     - 46,235 of its own
      - none
+   * - Total
+     -
+     -
+     - 8 x 23,000 + 18,000 = 202,000
+     - 8 x 19,046 + 46,235 = 198,603
+     -
+
+The placed cell counts of both levels come from the layout runs (placed: see
+the README's status table).
 
 The partition is hardened once and placed eight times. The top instantiates it
 without a parameter override, so ``FLOW_ENTRIES`` comes from ``fhrx_pkg``.
 
-``FLOW_ENTRIES`` moves the partition's size more than anything else. We plan 32
-entries and accept any depth from 16 to 64. F1 compares all entries in parallel
-and F2 selects one, so a deeper table costs area and a wider F2 mux but no
-throughput. The final depth is set after the first synthesis, from the
-partition's cell area against the floorplan below. All cell counts and cell
-areas in this plan are estimates that the first synthesis replaces.
+``FLOW_ENTRIES`` moves the partition's size more than anything else. F1
+compares all entries in parallel and F2 selects one, so a deeper table costs
+area and a wider F2 mux but no throughput. Any depth from 16 to 64 is
+acceptable, and we first planned 32. The first syntheses of the partition
+gave these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FLOW_ENTRIES``
+     - Partition cells
+     - Total with the top's 46,235
+   * - 16
+     - 19,046
+     - 198,603
+   * - 32
+     - 21,556
+     - 218,683
+   * - 64
+     - 27,203
+     - 263,859
+
+We build with 16 entries, the depth that brings the total nearest the planned
+202,000. The top came out at about 2.5 times its estimate. Its netlist has
+14,060 registers and 140 clock gates. The tracker takes about 19,000 cells
+without its event input registers, because it keeps one bit per PRB
+(2 x 16 x 88 bitmap bits), an event queue per partition and a report copy per
+slot. The crossbar takes about 17,200 for its eight partitions' four-lane
+queues. The partition is smaller than its estimate, which leaves the total
+close to plan.
+
+The synthesized figures replace the first estimates of cell counts. The cell
+areas in the floorplan and budget sections below are still the first
+estimates, and the layout runs replace them.
 
 Clocks and modes
 ----------------
@@ -157,7 +197,12 @@ Partition pipeline
 ------------------
 
 Each partition is a straight pipeline from the MAC to its grid writes and
-tracker events.
+tracker events. The symbol time (``sym_tick``, ``sym_current`` and ``sym_mu``)
+is registered at the partition's ports before any arithmetic, because the
+receive-window sums behind it do not fit in the 0.42 ns that the boundary
+budget leaves inside the partition. The first placement missed by 39.2 ps on
+those paths. The partition's tick is therefore one cycle behind the
+tracker's, which the receive window absorbs.
 
 #. ``port_cdc`` registers the MAC beats on ``rx_clk`` and writes them, with
    keep, last and user, into an asynchronous FIFO with Gray-coded pointers that
@@ -175,7 +220,7 @@ tracker events.
    16 bits.
 #. ``port_out`` maps each RE to bank and address, adds the SEC-DED check bits
    (32 data and 7 check bits), holds the output register toward the crossbar,
-   builds each frame's PRB mask and sends the events.
+   builds each frame's PRB mask from the PRBs it writes and sends the events.
 #. ``port_regs`` holds the counters and answers the register bus on
    ``core_clk``.
 
@@ -186,42 +231,52 @@ Flow-table pipeline
 per frame (eAxC ID, sequence number, E bit and subsequence, frame, subframe,
 slot and symbol), the section records (startPrbu, numPrbu, width), the payload,
 and a frame-end record with the frame's status (good, or bad, malformed or
-truncated). The records move through four stages, F0 to F3, under one
-valid/ready handshake. When ``port_unpack`` behind F3 is not ready, the whole
-pipeline holds.
+truncated). The records move through F0, F1 and F2 and are decided as they
+pass into F3, a token register of two entries that feeds ``port_unpack``.
+F0 to F2 move together under one enable, and they hold while both F3 entries
+are full. Because the hold comes from F3's registered fill level,
+``tok_ready`` reaches only the read side of F3.
 
-- F0 registers the header fields.
+- F0 registers the records.
 - F1 compares the eAxC ID with the key of each enabled entry and registers the
   hit vector.
-- F2 priority-encodes the hit vector (the lowest index wins), reads that entry's
-  stream and expected sequence, and registers them. When the update U below
-  writes the same entry in the same cycle, F2 takes U's new value instead of
-  the table's. This is the bypass.
-- F3 makes the decision. The sequence difference d = (seq - expected) mod 256 is
-  0 for a frame in order, 1 to 127 for a gap (counted, and the frame accepted)
-  and 128 to 255 for a frame that is dropped. The frame's symbol k is then
-  compared with the accepting symbol a. The frame is on time if k = a, late if
-  (a - k) mod M lies from 1 to M/2 - 1, and early otherwise. F3 keeps the
-  frame's record (entry index, seq, whether it passed the sequence check, and
-  on time, late or early) until the frame's end record has passed F3.
+- F2 selects the lowest hit, reads that entry's stream and expected sequence,
+  and registers them. When the update U below writes the same entry in the
+  same cycle, F2 takes U's new value instead of the table's. This is the
+  bypass.
+- The F3 decision is made from the F2 registers as the header moves on. The
+  sequence difference d = (seq - expected) mod 256 is 0 for a frame in order,
+  1 to 127 for a gap (counted, and the frame accepted) and 128 to 255 for a
+  frame that is dropped. The frame's symbol k is then compared with the
+  accepting symbol a. The frame is on time if k = a, late if (a - k) mod M lies
+  from 1 to M/2 - 1, and early otherwise. The frame's record (entry index,
+  seq, whether it passed the sequence check, and on time, late or early) is
+  kept until its end record has passed the decision.
 
-U, the expected-sequence update, is made in the cycle in which a frame's end
-record leaves F3 with status good, if that frame passed the sequence check (d
-from 0 to 127). It writes expected[index] = seq + 1 in one cycle as a registered
-write. Reads see it from the next cycle, and F2 sees it in the same cycle
-through the bypass.
+U, the expected-sequence update, is made in the cycle in which a good frame's
+end record passes the decision, if that frame passed the sequence check (d
+from 0 to 127). It writes expected[index] = seq + 1 as a registered write.
+The header right behind the end record is then in F1, and its F2 read in the
+same cycle takes U's value through the bypass. Headers further back read the
+table after U. For example, two frames of flow 0 with sequence number 0, the
+second header one cycle behind the first frame's end, give the second frame
+d = 255, so it is dropped as a duplicate.
 
 A register write to an entry's key, stream, enable or ``FLOW_SEQ`` changes the
-table at once, and F1 and F2 see it from the next cycle. When a register write
+table at the next edge. A ``FLOW_ENTRY`` write also recomputes that entry's hit
+bit for the header held in F1, so the hit vector always agrees with the table
+at the F2 read. A write made in the cycle of the compare or earlier is seen by
+the lookup, and a write from the F2 read on is not. When a register write
 and U hit the same entry in one cycle, the register write wins. Each frame
 carries a written-by-software flag from its F2 read to its U. The flag is set
-when a register write hits the frame's entry index, and a frame with the flag
-set makes no U.
+when a register write hits the frame's entry index in the cycle of the F2 read
+or later, and a frame with the flag set makes no U.
 
-The header of the next frame can follow a frame-end record one cycle later, so
-frame B's F2 read can fall in the cycle of frame A's U. The bypass is there for
-this case. The pipeline has no other stall and no other bypass. The flow-table
-model in Firecrest-FHRX reference models follows the same stages.
+Besides the bypass into F2 and the hit refresh in F1, the pipeline holds one
+cycle whenever a close token is inserted (see `Token stream`_) and has no
+other stall. The flow-table model in Firecrest-FHRX reference models follows
+the same stages, and its two findings led to the update timing and the hit
+refresh.
 
 Token stream
 ~~~~~~~~~~~~
@@ -282,33 +337,43 @@ drops the partial PRB. A late frame gives its ``TOK_SECTION`` tokens and its
 
 At the tick that makes a the accepting symbol, ``port_flow`` inserts
 ``TOK_CLOSE`` for a - 1. It goes behind all tokens of frames that F3 decided
-for a - 1 and ahead of the tokens of frames decided after the tick.
+for a - 1 and ahead of the tokens of frames decided after the tick. Up to two
+close tokens can wait behind one long frame.
 
 Writes, events and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``port_out`` builds each frame's 88-bit PRB mask from its ``TOK_SECTION``
-tokens. At ``TOK_END`` it sends one event with the frame's tag and stream:
-``EV_LATE`` for a late frame, ``EV_COMMIT`` for a good one and
-``EV_INVALIDATE`` otherwise. ``TOK_CLOSE`` becomes ``EV_CLOSE`` with the tag,
-stream 0 and an empty mask. Because the mask is committed or invalidated only
-after the frame's last beat, a bad frame with several sections leaves none of
-its sections marked received.
+``port_out`` builds each frame's 88-bit PRB mask from the PRBs it writes. A PRB
+is added to the mask in the cycle after its first RE is sent, so a frame that
+is truncated or malformed part way leaves out the PRBs it never reached, and
+those keep what an earlier packet committed there. A late frame writes no data
+and takes the ranges of its ``TOK_SECTION`` tokens instead. At ``TOK_END`` the
+partition sends one event with the frame's tag and stream: ``EV_LATE`` for a
+late frame, ``EV_COMMIT`` for a good one and ``EV_INVALIDATE`` otherwise.
+``TOK_CLOSE`` becomes ``EV_CLOSE`` with the tag, stream 0 and an empty mask.
+Because the mask is committed or invalidated only after the frame's last beat,
+a bad frame with several sections leaves none of its sections marked received.
 
-A partition holds ``RE_CREDITS`` = 8 write credits. It sends a write only while
-it holds a credit, and the crossbar returns the credit when it grants that write
-at its bank. An event waits until all eight credits are home, so all earlier
-writes of the partition have been granted before the tracker sees the event. This
-keeps commits and close markers behind their data.
+Write credits are kept per lane, where the lane of a write is ``re_bank[1:0]``.
+A partition holds ``LANE_CREDITS`` = 2 credits of each lane, ``RE_CREDITS`` = 8
+in all, one for each entry of its lane queues at the crossbar. It sends a write
+only while it holds a credit of the write's lane, and the crossbar returns the
+credit on ``re_credit`` once the write has left its queue for the SRAM pins.
+An event waits until all eight credits are home, so all earlier writes of the
+partition have been granted before the tracker sees the event. This keeps
+commits and close markers behind their data.
 
-Eight credits cover the credit loop. A write leaves the output register in cycle
-1 and is granted in cycle 4 (see `Latency`_). The credit is registered in the
-spine in cycle 5 and can be spent on the write of cycle 6, so a credit is away
-for 5 cycles. Eight credits keep one write per cycle going without contention,
-with 3 to spare for short waits at a busy bank. Without contention an event
-waits at most those 5 cycles behind the frame's last write. The smallest frame,
-one PRB of 8-bit mantissas padded to the Ethernet minimum, takes about 67 core
-cycles on the wire at 10 Gb/s, against about 12 + 5 = 17 cycles for its writes
+Counting the cycle in which the partition takes a credit as 0, the write is in
+the output register in cycle 1 and at the SRAM pins in cycle 4 (see
+`Latency`_). The crossbar registers the credit in cycle 5, and the partition
+can spend it again in cycle 6, so the round trip is 6 cycles. One stream's REs
+rotate over the sixteen banks, so consecutive writes take the four lanes in
+turn and each lane sees one write every 4 cycles. A lane then needs 6 / 4 = 1.5
+credits to keep one write per cycle going without contention, and its 2 credits
+leave 2 cycles for a short wait at a busy bank. Without contention an event
+waits at most 6 cycles behind the frame's last write. The smallest frame, one
+PRB of 8-bit mantissas padded to the Ethernet minimum, takes about 67 core
+cycles on the wire at 10 Gb/s, against about 12 + 6 = 18 cycles for its writes
 and the wait.
 
 Frame start and overflow
@@ -320,8 +385,8 @@ is written at the MAC rate of 1.25 bytes per core cycle. At one RE per cycle the
 partition reads at least 2.08 bytes per cycle (8-bit mantissas, 25 bytes per 12
 REs), so the FIFO fills only while the crossbar withholds credits. When it
 overflows, the frame in flight ends as truncated, which gives ``TOK_END`` with
-``tok_good`` = 0 and an invalidate of its mask, and beats are discarded up to
-the next frame start.
+``tok_good`` = 0 and an invalidate of the PRBs it wrote, and beats are
+discarded up to the next frame start.
 
 Top
 ---
@@ -335,38 +400,87 @@ Top
      - Divider, the ten test clock muxes, the reset synchronizers of the top and
        the ``cfg_clk_out`` driver.
    * - ``fhrx_regs``
-     - AXI4-Lite slave and configuration registers on ``cfg_clk``, and the bridge
+     - AXI4-Lite slave and configuration registers on ``cfg_clk``, the bridge
        to the ``core_clk`` register bus of the partitions and the core-side
-       registers.
+       registers, and one answer register per partition.
    * - ``fhrx_sym``
      - Capture of the symbol timing bus, the symbol number and the tick.
    * - ``grid_xbar``
-     - One input queue per partition, one arbiter per bank (the drain first, then
-       round robin over the partitions), the 8:1 write mux and the credit
-       return.
+     - Four lane queues per partition, one arbiter per bank (the drain first,
+       then round robin over the partitions), the bank pin registers and the
+       credit return.
    * - ``grid_bank`` x 16
      - Wrapper of ``fakeram7_2048x39`` with the read register beside its pins.
    * - ``fhrx_drain``
      - Request check, two reads per cycle, SEC-DED correction and the drain
        output register.
    * - ``fhrx_tracker``
-     - Slot owners and states, per-PRB bitmaps, close-marker counts and the
-       report stream.
+     - Event input registers and queues, slot owners and states, per-PRB
+       bitmaps, close markers, the report copies and the report stream.
 
-An input queue keeps up to four writes in flight to different banks. The write
-data is registered in the bank pair's channel at grant, and entries retire out
-of order, so a partition keeps one write per cycle going while its banks are
-free. ``fhrx_sym`` takes three cycles from ``sym_valid`` to the tick. The last
-of its three registers is a copy in the spine beside each partition and beside
-the tracker, so the tick arrives everywhere in the same cycle.
+Each partition's writes enter one of four lane queues at the crossbar, chosen
+by ``re_bank[1:0]``, and each lane queue is a FIFO of two entries. The head of
+lane l asks the arbiter of its bank (bank 4g + l, where g is ``re_bank[3:2]``)
+directly, so the crossbar never selects among a partition's entries. A write
+leaves its queue when its word goes to the SRAM pins. The lanes retire
+independently, so a partition keeps one write per cycle going while its banks
+are free. The 64 queue entries (8 partitions x 4 lanes x 2) load through clock
+gates, since they change only on a fill or a shift. The arbiter registers its
+grant, and the next cycle loads the bank registers that drive the SRAM pins. A
+drain read takes the pins in the cycle it arrives, and a write granted in the
+cycle before keeps its grant and goes one cycle later.
+
+A write whose tag does not own an open slot is dropped at the pins and counted
+in ``LATE_WRITES``. The check uses the slot state of the cycle in which the
+arbiter picks the write, so a tick in that cycle or the next is seen only after
+the write has passed. A write of a forced symbol k can then land in the slot
+that k + 2 has just taken. This is harmless, because the slot still holds the
+words of k, and k + 2 writes a word long before it can commit that PRB.
+
+``fhrx_sym`` takes three cycles from ``sym_valid`` to the tick. The last of
+its three registers is a copy in the spine beside each partition and beside
+the tracker, so the tick arrives at all of them in the same cycle. Each
+partition registers it once more at its ports, as described under
+`Partition pipeline`_.
 
 The tracker holds one bit per slot, stream and PRB (2 x 16 x 88 = 2,816 flops)
-and reports them as 22 groups of 4 PRBs. It takes one event per partition per
-cycle, eight in all. Commits set bits, invalidates clear them, and an invalidate
-wins over a commit of the same PRB in the same cycle. Writes and events
-carry their symbol tags, and the top keeps each slot's owner and state. Writes
-and commits whose tag does not own an open slot are dropped. A late event
-is reported as late data whenever it arrives, whatever state its slot is in.
+and reports them as 22 groups of 4 PRBs. Each partition's events pass one
+input register at the top's edge, placed in the spine level with the
+partition, and wait in a queue of two entries. The tracker applies them in the
+order of their arrival cycles, one event per slot per cycle, so two per cycle
+in all. The partitions whose events arrived in one cycle form a batch, which is
+finished before the next one starts, and within a batch the commits are
+applied before the invalidates. An invalidate therefore wins over a commit of
+the same PRB that arrived in the same cycle, and across arrival cycles the
+later event stands. Commits set bits and invalidates clear them.
+
+Writes and events carry their symbol tags, and the top keeps each slot's owner
+and state. A commit or invalidate whose tag does not own an open slot is
+dropped, counted in ``LATE_EVENTS`` and reported as late data. A close marker
+counts only when its tag owns an open slot, and other markers are ignored.
+These are the markers for the symbol before the first tick after a core reset,
+and those for a symbol that was already reported as forced. A late event is
+reported as late data whenever it arrives, whatever state its slot is in. When
+a slot closes or is forced, its bitmap is reduced at once into a copy of the
+slot's lost-group map (a group of an enabled stream is lost when one of its
+PRBs below ``PRB_COUNT`` is not received), and the 16 beats of the report are
+shifted out of that copy.
+
+Two queue entries per partition are enough because a partition sends at most
+one event per frame and one close marker per tick. At most a frame's event and
+the close marker behind it arrive close together. Even when all eight
+partitions send both to one slot at once, the tracker applies the 16 events in
+16 cycles, and the next frame's event comes at least a frame later, about 67
+cycles on the wire for the smallest frame. After the input FIFO has filled,
+frames leave it faster than the wire delivers them, but a frame with data still
+takes at least 12 cycles to write. The assertion ``queue_overflow`` in
+``fhrx_tracker`` fails on an event that arrives at a full queue, and
+``order_overflow`` does the same for the list of up to 16 waiting batches, so
+every bench run checks this argument.
+
+The register bridge takes each partition's answer from a register placed in
+the spine level with the partition. The bridge waits for an answer however
+long it takes, so the extra cycle changes nothing at the AXI4-Lite ports.
 
 The simulation model of the bank replaces the word on a write. The kit's model
 ORs the new data into the old word and is not used.
@@ -439,7 +553,9 @@ Firecrest-FHRX interface, section Slot life cycle.
 Latency
 -------
 
-Both budgets are in core cycles without contention.
+Both budgets are in core cycles without contention. A write that the
+partition's output register presents to the crossbar in cycle 1 is at the SRAM
+pins 3 cycles later, in cycle 4, which leaves one cycle of the budget spare.
 
 .. list-table::
    :header-rows: 1
@@ -449,36 +565,38 @@ Both budgets are in core cycles without contention.
    * - 1
      - partition output register
    * - 2
-     - top input queue in the spine
+     - lane queue entry in the spine
    * - 3
-     - arbiter request register in the bank pair's channel
+     - grant register in the bank pair's channel
    * - 4
-     - grant and write register
-   * - 5
-     - SRAM pins
+     - bank pin registers, the SRAM writes at the end of the cycle
+
+For the drain, a request accepted at clock edge t gives its first beat at edge
+t + 7, when the L1 engine samples it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Edge
      - Accepted drain request to first RE (budget 7)
-   * - 1
-     - address
-   * - 2
-     - bank request
-   * - 3
-     - grant
-   * - 4
-     - SRAM pins
-   * - 5
-     - read register
-   * - 6
-     - steering to the drain
-   * - 7
+   * - t + 1
+     - request check and first read, read select register in the drain
+   * - t + 2
+     - bank pin registers
+   * - t + 3
+     - SRAM read
+   * - t + 4
+     - read register beside the bank
+   * - t + 5
+     - steering register in the drain
+   * - t + 6
      - SEC-DED correction and output register
+   * - t + 7
+     - first beat sampled by the L1 engine
 
 Bank grant to SRAM pins, the bitmap update and the expected-sequence update take
-one cycle each.
+one cycle each. The crossbar asserts the write latency for every uncontended
+write, and the drain asserts its first beat at t + 7.
 
 Timing budgets
 --------------
@@ -564,6 +682,11 @@ the top gets the larger part. Flat timing across the hierarchy checks the sum,
      - 2.0 ns, as at the top
      - 5.0 - 0.15 - 2.0 = 2.85 ns
 
+Every east-side path ends at a register on both sides. In the partition the
+symbol time goes straight into its port registers, and at the top each
+partition's events and register answers go straight into registers in the
+spine level with it.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
@@ -578,6 +701,10 @@ is planned.
 
 Floorplan
 ---------
+
+The sizes in this section are the first estimates, from which the floorplan
+was laid out. The layout runs replace them with their measured figures
+(placed: see the README's status table).
 
 A partition of about 3,700 µm² of cells at 58% utilization needs
 3,700 / 0.58 = 6,380 µm². Twice as wide as tall, its height h follows from
@@ -598,7 +725,7 @@ The stack is 8 x 56.7 + 7 x 5 = 489 µm, about 490 µm, and the top is as tall.
      - 113 µm
    * - channel
      - 12 µm
-   * - crossbar spine with the eight input queues
+   * - crossbar spine with the lane queues of the eight partitions
      - 40 µm
    * - channel
      - 12 µm
@@ -614,19 +741,20 @@ The stack is 8 x 56.7 + 7 x 5 = 489 µm, about 490 µm, and the top is as tall.
    * - top
      - about 510 µm
 
-The first estimate of the top is therefore about 510 x 490 µm. These sizes are
-replaced after the first synthesis.
+The first estimate of the top is therefore about 510 x 490 µm, which the layout
+runs replace.
 
-East of the stack runs the crossbar spine. Each input queue lies level with its
-partition, together with the top's other partition-facing registers (the event
-register, the credit register and the copies of the symbol time and the register
-bus), so that boundary paths are short hops across the channel.
+East of the stack runs the crossbar spine. Each partition's lane queues lie
+level with it, together with the top's other partition-facing registers (the
+tracker's event input register, the bridge's answer register, the credit
+registers and the copies of the symbol time), so that boundary paths are short
+hops across the channel.
 
 The sixteen banks (20.33 x 166.6 µm, pins on one long side on M4) stand upright
 in two rows of eight and take 2 x 166.6 = 333 µm of the height. They form
 mirrored pairs. The west bank of a pair is flipped about its vertical axis, so
 the pins of both banks face the 16 µm channel between them. That channel holds
-the pair's arbiters, write registers and muxes, and read registers. Banks 2j
+the pair's arbiters, pin registers, write muxes and read registers. Banks 2j
 and 2j + 1 form pair j. Pairs 0 to 3 lie in the north row and 4 to 7 in the
 south row, west to east. The remaining 157 µm of height forms three bands of
 about 52 µm. The north band holds ``fhrx_regs``, and the ``cfg_clk`` tree drives
@@ -658,7 +786,7 @@ east to the drain in the same way.
      - ``sym_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - none
 
-A partition's east edge carries 277 pins (66 inputs and 199 outputs on
+A partition's east edge carries 280 pins (69 inputs and 199 outputs on
 ``core_clk``, and 12 clock, reset and scan pins). At a pin pitch of 0.192 µm
 (four M4 tracks or three M6 tracks) one layer offers 56.7 / 0.192 = 295 sites,
 so with pins on M4 and M6 half the edge stays free. The top's west edge carries
@@ -742,33 +870,34 @@ within 15 ps of its plan. Scheduled flops stay off port paths.
      - 16
      - 80 ps early
      - The read path from the macro to the read register gains 80 ps, and the
-       one-cycle write path from the write register to the pins gives up 80 ps,
+       one-cycle write path from the pin registers to the pins gives up 80 ps,
        which its short wire can spare. The early clock also keeps the SRAM
        inputs free of hold buffers (see `Hold buffers`_).
-   * - Bank arbiter (request registers, round-robin pointers, write registers)
+   * - Bank arbiter (grant registers, round-robin pointers, pin registers)
      - top
      - about 1,200 (estimate)
      - 60 ps late
-     - Requests cross up to about 275 µm of the bank field from the queue
-       selection logic in the spine. The grant's return to the spine is the
-       same wire without logic, so it gives up the 60 ps.
+     - Requests cross up to about 275 µm of the bank field from the lane queue
+       heads in the spine to the grant registers, and the granted word crosses
+       it again to the pin registers. The release back to the spine drives only
+       the queue's shift and the credit register, so it gives up the 60 ps.
    * - Tracker bitmap
      - top
      - 2,816
      - 40 ps early
-     - The report read through the 16:1 stream mux and the group reduction
-       gains 40 ps. The bitmap update gives up 40 ps, since its slot and stream
-       decode is registered one stage earlier. An early capture also keeps the
-       2,816 bitmap inputs free of hold buffers.
+     - The reduction of the bitmap into the report copy gains 40 ps. The
+       bitmap update gives up 40 ps, since its event waits in the slot's lane
+       register one stage earlier. An early capture also keeps the 2,816
+       bitmap inputs free of hold buffers.
    * - Flow-table F2 registers (the expected-sequence loop)
      - partition
      - about 20
      - 50 ps late
-     - The priority encoder, the read mux (64:1 at the largest depth) and the
+     - The priority encoder, the read mux (16:1 at the built depth) and the
        bypass from U all end at F2 and gain 50 ps. F3 behind it needs only
        an 8-bit subtraction and the window compare, and can give them up.
 
-With the arbiter's write register 60 ps late and the SRAM clock 80 ps early,
+With the arbiter's pin registers 60 ps late and the SRAM clock 80 ps early,
 the write path of a bank gives up 140 ps. Of the 1,000 ps period it keeps
 1,000 - 30 (uncertainty) - 140 - 55 (setup with the 10% derate) - 55 (clock to
 output) - 20 (OCV) = 700 ps for a wire of a few µm, and its hold margin grows
@@ -781,8 +910,10 @@ Hold buffers must stay under 8% of the cell area in a partition and under 10% at
 the top. We count them as BUFx2, 0.073 µm². A partition of 3,700 µm² has
 296 µm², about 4,060 buffers. The top's 18,000 cells at the partition's average
 of 3,700 / 23,000 = 0.161 µm² per cell are 2,900 µm², so it has 290 µm², about
-3,980 buffers. The FF corner sets the count, and all figures below are
-estimates.
+3,980 buffers. The FF corner sets the count. All figures below are estimates
+worked from the first cell estimates. The top's netlist is about 2.5 times the
+estimated 18,000 cells, so its 10% budget grows with it, and the layout runs'
+hold-buffer areas replace these tables.
 
 .. list-table::
    :header-rows: 1
@@ -799,10 +930,10 @@ estimates.
      - 4,500
      - 0.1
      - 33 µm²
-   * - level boundary (66 ``core_clk`` and 75 MAC inputs)
-     - 141
+   * - level boundary (69 ``core_clk`` and 75 MAC inputs)
+     - 144
      - 1
-     - 10 µm²
+     - 11 µm²
    * - 2:1 paths
      - 0
      -
@@ -818,7 +949,7 @@ estimates.
    * - total
      -
      -
-     - 62 of 296 µm² (21%)
+     - 63 of 296 µm² (21%)
 
 .. list-table::
    :header-rows: 1
@@ -857,11 +988,11 @@ estimates.
      - 222 of 290 µm² (77%)
 
 The SRAM inputs decide the top's budget. The macro's hold of 50 ps is a typical
-figure that holds at every corner, so at FF, with a write register's clock to
+figure that holds at every corner, so at FF, with a pin register's clock to
 output near 25 ps, an unscheduled SRAM clock would need about 3 buffers on each
 of the 832 inputs, 832 x 3 x 0.073 = 182 µm². A late SRAM clock would need 7 to
-10 each, more than the whole budget. With the clock 80 ps early and the write
-register 60 ps late, the data changes 140 ps plus the clock to output after the
+10 each, more than the whole budget. With the clock 80 ps early and the pin
+registers 60 ps late, the data changes 140 ps plus the clock to output after the
 macro's clock edge, well past its hold, and no buffer is needed.
 
 Scan
@@ -879,7 +1010,7 @@ and stay off the chains.
    * - Level
      - Chains
      - Domain
-     - Flops per chain (estimate)
+     - Flops per chain (first estimate)
    * - partition
      - 0 to 2
      - ``core_clk``
@@ -901,7 +1032,9 @@ and stay off the chains.
      - ``cfg_clk``
      - about 400
 
-The longest chain, about 2,200 flops, shifts in 11 µs at 200 MHz.
+The layout runs replace these lengths. With 14,060 registers in the top's
+netlist, its three ``core_clk`` chains come to about 4,600 flops each, so the
+longest chain shifts in about 23 µs at 200 MHz.
 
 Verification
 ------------
@@ -910,8 +1043,10 @@ The specification and the reference models come before the RTL. Two small
 Murphi models, of the slot life cycle and of the flow-table pipeline, are
 described in Firecrest-FHRX reference models, with what they leave out. The
 slot model checks write, commit, invalidate, close marker, report, drain and
-reuse with late data. The pipeline model follows F0 to F3, U and the bypass
-cycle by cycle. Each counterexample becomes a bench run.
+reuse with late data. The pipeline model follows F0 to F3, U, the bypass and
+the hit refresh cycle by cycle. Each counterexample is listed in
+Firecrest-FHRX design review with the model setting or bench run that covers
+it.
 
 The top-level testbench is self-checking and written from Firecrest-FHRX
 interface by an engineer other than the RTL's author. The partition is tested
