@@ -53,3 +53,11 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Scan chains are stitched in layout: the RTL declares the scan ports with
+# the outputs tied low, and the functional mode holds scan_en and scan_mode at 0.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"

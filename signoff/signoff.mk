@@ -1,0 +1,30 @@
+# Checks of every landing, and the full sign-off
+
+LEVELS := fhrx_port fhrx
+CI_SIGNOFF_THREADS ?= 4
+
+.PHONY: ci ci-function ci-layout ci-early signoff $(addprefix ci-function-,$(LEVELS))
+
+# Lock, design description, testbench and mutants on the RTL, one level each
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/ci_$*
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+# The partition through placement with its checks, its placed netlist proved
+# equal to the RTL, and the constraints and taps of each level before routing
+ci-layout: port-place
+	$(MAKE) --no-print-directory port-equivalence
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory ci-early
+
+ci-early:
+	signoff run signoff/fhrx_port.toml --early $(PORT_DEF) -j $(CI_SIGNOFF_THREADS) --out $(BUILD)/signoff/early_fhrx_port
+	signoff run signoff/fhrx.toml --early $(TOP)/synth/fhrx.v -j $(CI_SIGNOFF_THREADS) --out $(BUILD)/signoff/early_fhrx
+
+# The two sign-off runs on the RTL go beside the layout steps.
+ci:
+	signoff lock
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-fhrx_port ci-function-fhrx ci-layout
+	@echo "ci: every check passed"
