@@ -3,7 +3,7 @@
 include flow/common/asap7.mk
 
 FORCE:
-.PHONY: FORCE port-synth port-floorplan port-place port-check port-check-cases port-report port-picture
+.PHONY: FORCE port-synth port-floorplan port-place port-abstract port-check port-check-cases port-report port-picture
 
 PORT := build/fhrx_port
 PORT_RESULTS := $(PORT)/results/asap7/fhrx_port/base
@@ -11,6 +11,8 @@ PORT_CONFIG := flow/fhrx_port/config.mk
 PORT_SDC := constraints/fhrx_port_func.sdc constraints/fhrx_port_shift.sdc constraints/fhrx_port_electrical.sdc
 PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx_port.json"))["files"]))')
 PORT_DEF := $(PORT)/fhrx_port_placed.def
+PORT_LEF := $(PORT)/fhrx_port.lef
+PORT_LIB := $(PORT)/fhrx_port.lib
 
 # The OpenROAD flow scripts on our configuration, pinned to our thread count
 PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,6 +62,16 @@ $(PORT_DEF): $(PORT_RESULTS)/3_place.odb
 	$(PORT_FLOW) 3_place.odb.def
 	cp $(PORT_RESULTS)/3_place.odb.def $@
 
+# Abstract for the top: the LEF and a timing view at the slow corner, from
+# the functional constraints
+port-abstract: $(PORT_LEF) $(PORT_LIB)
+
+$(PORT_LEF) $(PORT_LIB) &: $(PORT_RESULTS)/3_place.odb flow/common/write_abstract.tcl $(PORT_SDC)
+	@FLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC_FILE=constraints/fhrx_port_func.sdc \
+	  LEF_FILE=$(PORT_LEF) LIB_FILE=$(PORT_LIB) $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_THREADS) \
+	  flow/common/write_abstract.tcl >$(PORT)/abstract.log 2>&1 || { tail -20 $(PORT)/abstract.log; exit 1; }
+	@echo "abstract of fhrx_port in $(PORT_LEF) and $(PORT_LIB)"
+
 # Checks of the placed partition, in both modes
 # Utilization and outline are the specification's targets for the partition
 # (58%, twice as wide as tall), and the layer limits come from its limits file.
@@ -100,8 +112,9 @@ port-report: $(PORT_RESULTS)/3_place.odb
 	    $(LAYOUT_EXE) -no_init -exit flow/common/report_place.tcl 2>&1 | grep -v -e '^read' -e '^generated-by' -e '^\[INFO'; \
 	done | tee $(PORT)/place_report.txt
 
-# A picture of about 800 pixels across, drawn by the open tools
+# A picture of about 500 pixels across, drawn by the open tools, which stays
+# under 300 kB
 port-picture: $(PORT_DEF)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS)" DEF_FILE=$(PORT_DEF) IMAGE_FILE=runs/fhrx_port_place.png \
-	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 800 }' $(PORT_DEF)) \
+	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 500 }' $(PORT_DEF)) \
 	  openroad -no_init -exit flow/common/picture.tcl

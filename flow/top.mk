@@ -7,7 +7,7 @@ TOP_RESULTS := $(TOP)/results/asap7/fhrx/base
 TOP_CONFIG := flow/fhrx/config.mk
 TOP_SDC := constraints/fhrx_func.sdc constraints/fhrx_shift.sdc constraints/fhrx_electrical.sdc
 TOP_DEF := $(TOP)/fhrx_placed.def
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 # The partition is hardened apart, so the top reads only its declaration
 TOP_RTL := $(filter-out rtl/port_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx.json"))["files"]))'))
@@ -15,12 +15,14 @@ BANK_LEF := $(ASAP7_DIR)/lef/fakeram7_2048x39.lef
 BANK_LIB := $(ASAP7_LIBS)/fakeram7_2048x39.lib
 
 # Partition abstract
-# The stand-in has the planned outline, pin sides and port budgets. Point
-# both at the partition flow's own abstract once it exists, for example
-# PARTITION_LEF=$(PORT_RESULTS)/fhrx_port.lef PARTITION_LIB=$(PORT_RESULTS)/fhrx_port.lib
+# The top is laid out against the placed partition's own abstract, which
+# port-abstract writes, so the partition is placed first. The stand-in has
+# the planned outline, pin sides and port budgets. It comes with synthesis,
+# which needs no placed partition, and can still be given by hand, as in
+# PARTITION_LEF=$(TOP)/standin/fhrx_port.lef PARTITION_LIB=$(TOP)/standin/fhrx_port.lib
 STANDIN := $(TOP)/standin
-PARTITION_LEF ?= $(STANDIN)/fhrx_port.lef
-PARTITION_LIB ?= $(STANDIN)/fhrx_port.lib
+PARTITION_LEF ?= $(PORT_LEF)
+PARTITION_LIB ?= $(PORT_LIB)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP) NUM_CORES=$(TOP_THREADS) \
@@ -71,7 +73,7 @@ top-place: $(TOP_DEF) top-check
 
 $(TOP)/place.inputs: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(HASH_INPUTS) $@ $< $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-	  flow/common/scan.tcl flow/common/scan_stitch.tcl flow/fhrx/pins.tcl
+	  flow/common/scan.tcl flow/common/scan_stitch.tcl flow/fhrx/guides.tcl flow/fhrx/pins.tcl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP)/place.inputs
 	$(TOP_FLOW) do-place
@@ -108,7 +110,9 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_CHECK) CONGESTION_REPORT=$(TOP)/congestion.rpt \
 	  $(TOP_LAYOUT) -threads $(TOP_THREADS) flow/fhrx/report_congestion.tcl | tee $(TOP)/congestion.txt
 
+# A picture of about 700 pixels across, under 300 kB
 top-picture: $(TOP_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DEF) IMAGE_FILE=runs/fhrx_place.png IMAGE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DEF) IMAGE_FILE=runs/fhrx_place.png \
+	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 700 }' $(TOP_DEF)) \
 	  LEF_FILES="$(CELL_LEFS) $(BANK_LEF) $(PARTITION_LEF)" \
 	  openroad -no_init -exit flow/common/picture.tcl

@@ -2,3 +2,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-20-port-place,fhrx_port,placement,-0.039,-0.657,0.011,0.0999,,3892
 2026-12-20-port-place (core sized on plain flops),fhrx_port,placement,-0.035,-0.501,0.012,0.0986,,3888
 2026-12-20-top-place,fhrx,placement,-0.021,-0.085,0.011,0.0987,,12936
+2026-12-20-place-abstract (pins packed),fhrx_port,placement,0.053,0.000,-0.006,0.0986,,3705
+2026-12-20-place-abstract,fhrx_port,placement,0.055,0.000,-0.006,0.0999,,3706
+2026-12-20-place-abstract (first run on the abstract),fhrx,placement,-0.057,-0.081,0.037,0.0998,,10097
+2026-12-20-place-abstract (full-width fences),fhrx,placement,-1.352,-891.069,0.019,0.0949,,13106
+2026-12-20-place-abstract (spine and pair fences),fhrx,placement,-0.866,-148.508,0.025,0.0958,,12232
+2026-12-20-place-abstract (spine and pair fences with repair),fhrx,placement,-0.205,-13.598,0.023,0.0958,,13018
+2026-12-20-place-abstract (tracker fenced east),fhrx,placement,-0.679,-8.554,0.034,0.0990,,10642
+2026-12-20-place-abstract (macro halo only),fhrx,placement,-0.046,-0.072,0.035,0.0985,,9956
+2026-12-20-place-abstract (edge strips),fhrx,placement,-0.013,-0.013,0.020,0.0955,,9958
+2026-12-20-place-abstract,fhrx,placement,0.064,0.000,0.020,0.0968,,9888

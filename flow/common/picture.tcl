@@ -19,4 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# The detailed view draws cells that are smaller than a pixel, and the
+# guides' regions would cover them.
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {{Misc/Detailed view} true} \
+  -display_option {{Misc/Regions} false} $::env(IMAGE_FILE)

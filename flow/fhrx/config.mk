@@ -36,6 +36,10 @@ export PAIR_GAP = 4
 export EAST_BAND = 60
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 3
+# The macro placer covers every macro and its halo with a soft blockage,
+# which global placement keeps clear. The platform's 10 um would close the
+# pair channels and the spine's west edge, so the halo is the row halo.
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PRE_FLOORPLAN_TCL = flow/fhrx/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/fhrx/macros.tcl
@@ -48,6 +52,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/fhrx/guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/fhrx/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 

@@ -30,6 +30,9 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/fhrx_port/pins.tcl
+# Pins at least four M4 tracks apart. At the default two, the 280 east pins
+# packed into the top 22 um of the edge.
+export PLACE_PINS_ARGS = -min_distance 0.192
 export SCAN_CHAINS = core_clk {0 1 2} rx_clk {3}
 # Registers on scheduled clocks, by name pattern, which are stitched into a
 # segment of their own. None are scheduled in this partition yet.
