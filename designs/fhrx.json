@@ -149,7 +149,8 @@
    "+test=reset_cfg",
    "+test=reset_rx",
    "+test=registers",
-   "+test=workload"
+   "+test=workload",
+   "+test=ports"
   ]
  },
  "spec": "doc/interface.rst",

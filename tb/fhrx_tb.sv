@@ -2052,7 +2052,12 @@ module fhrx_tb;
     wait_drains();
     pass("drain request held off until the grid clear ended");
     wait_grid_ready();
-    check_reg(port_base(0) + 16'h200, 32'h0, "FLOW_ENTRY after core reset");
+    for (int p = 0; p < port_total; p++) begin
+      for (int e = 0; e < 2; e++) begin
+        check_reg(port_base(p) + 16'h200 + 8 * e, 32'h0,
+                  $sformatf("FLOW_ENTRY port %0d entry %0d after core reset", p, e));
+      end
+    end
     check_reg(port_base(0) + REG_PORT_CONTROL, 32'h0, "PORT_CONTROL after core reset");
     check_counters("after core reset");
     wait_ports_idle();
@@ -2396,6 +2401,178 @@ module fhrx_tb;
     finish_run();
   endtask
 
+  int next_seq [PORTS][FLOW_ENTRIES];
+
+  // Traffic of one symbol on every port: a plain and a VLAN frame of several
+  // sections, two frames cut short, a section past PRB 84, and late packets
+  // through the upper flow entries. The late packets carry single-PRB
+  // sections, so that each late-data beat shows the exact PRB range.
+  task automatic send_port_mix(int symbol, int half, int skip_port = -1);
+    frame_t f;
+    for (int p = 0; p < port_total; p++) begin
+      if (p == skip_port) begin
+        continue;
+      end
+      f = frame_for(p, 0, next_seq[p][0]++, symbol, 0, 3, 9);
+      add_section(f, 3, 2, 13);
+      add_section(f, 6, 1, 11);
+      add_section(f, 8 + 4 * half, 3, 15);
+      send(f);
+      f = frame_for(p, 1, next_seq[p][1]++, symbol, 10 * half, 2, 16);
+      add_section(f, 20, 3, 14);
+      add_section(f, 30 + half, 1, 10);
+      f.vlan = 1'b1;
+      send(f);
+
+      // malformed frames, then a section past PRB 84
+      // The cut VLAN frame ends with a beat of 3 or 1 bytes, fewer than the
+      // mantissa group that straddles its last two beats needs.
+      f = frame_for(p, 0, next_seq[p][0], symbol, 40, 10, 8);
+      f.cut_bytes = 30 - 27 * half;
+      send(f);
+      f = frame_for(p, 1, next_seq[p][1], symbol, 50, 6, 12);
+      f.cut_bytes = 15 - 6 * half;
+      f.vlan = 1'b1;
+      send(f);
+      f = frame_for(p, 0, next_seq[p][0], symbol, 60, 4, 10);
+      add_section(f, 70, 4, 8);
+      f.fault_section = 1;
+      f.section_fault = SECTION_RANGE;
+      send(f);
+
+      for (int j = 11 * half; j < 11 * half + 11; j++) begin
+        int entry = 2 + j % (FLOW_ENTRIES - 2);
+        f = frame_for(p, entry, next_seq[p][entry]++, symbol_wrap(symbol - 1, mu), j, 1, 8);
+        for (int s = 1; s < MAX_SECTIONS; s++) begin
+          if (j + 22 * s < PRBS) begin
+            add_section(f, j + 22 * s, 1, 8);
+          end
+        end
+        send(f);
+      end
+    end
+  endtask
+
+  // A packet of port 5 entry 6 races a write that gives the entry another
+  // eAxC ID and stream. Either the lookup sees the new entry and misses, or it
+  // keeps the old stream and the sequence update is dropped. The new stream
+  // must never get the data.
+  localparam int RACE_PORT = 5;
+  localparam int RACE_ENTRY = 6;
+  localparam int RACE_TRIALS = 16;
+
+  // Cycles from the first beat of the packet to the write request. The writes
+  // of the first trials take effect before the lookup, the last ones after it,
+  // so that one trial falls on the cycle of the compare.
+  localparam int RACE_OFFSET = 25;
+  localparam int RACE_SPREAD = 8;
+
+  task automatic race_flow_writes(int symbol);
+    frame_t f;
+    int slot = symbol % 2;
+    int old_stream = 2 * RACE_PORT + RACE_ENTRY % 2;
+    int expected = next_seq[RACE_PORT][RACE_ENTRY];
+
+    // the bench leaves these packets out of its model, race_outcomes counts them
+    port_quiet[RACE_PORT] = 1'b1;
+    for (int t = 0; t < RACE_TRIALS; t++) begin
+      int id;
+      f = frame_for(RACE_PORT, RACE_ENTRY, expected, symbol, 4 * t, 4, 8);
+      send(f);
+      while (send_queue.size() > 0) begin
+        @(posedge core_clk);
+      end
+      id = frames.size() - 1;
+      dont_care[slot][old_stream][t] = 1'b1;
+      for (int p = 4 * t; p < 4 * t + 4; p++) begin
+        grid_known[slot][old_stream][p] = GRID_UNKNOWN;
+      end
+      while (frame_states[id].start_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(RACE_OFFSET + t % RACE_SPREAD);
+      write_flow(RACE_PORT, RACE_ENTRY, 16'h7E00 + t, old_stream + 1, 1'b1);
+      write_flow(RACE_PORT, RACE_ENTRY, pc(RACE_PORT, RACE_ENTRY), old_stream, 1'b1);
+    end
+    while (beat_queue[RACE_PORT].size() > 0 || !port_idle[RACE_PORT]) begin
+      @(posedge core_clk);
+    end
+    port_quiet[RACE_PORT] = 1'b0;
+    check_reg(port_base(RACE_PORT) + 16'h204 + 8 * RACE_ENTRY, 32'(expected),
+              "FLOW_SEQ after packets that raced an entry write");
+  endtask
+
+  task automatic race_outcomes(int symbol);
+    int old_stream = 2 * RACE_PORT + RACE_ENTRY % 2;
+    for (int t = 0; t < RACE_TRIALS; t++) begin
+      bit lost = observed_groups[symbol % 256][old_stream][t];
+      if (lost) begin
+        $display("[%0d] race trial %0d: flow miss", cycle, t);
+        count_port(RACE_PORT, FLOW_MISSES);
+      end else begin
+        $display("[%0d] race trial %0d: old stream", cycle, t);
+        count_port(RACE_PORT, FRAMES_GOOD);
+      end
+    end
+  endtask
+
+  task automatic run_ports();
+    int a;
+    int b;
+    symbol_cycles = 3000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < FLOW_ENTRIES; e++) begin
+        next_seq[p][e] = 0;
+      end
+    end
+
+    // the whole flow table, written from the top entry down
+    for (int e = entry_total - 1; e >= 0; e--) begin
+      for (int p = 0; p < port_total; p++) begin
+        write_flow(p, e, pc(p, e), 2 * p + e % 2, 1'b1);
+      end
+    end
+    wait_grid_ready();
+    core_quiet = 1'b0;
+
+    // frames on a disabled port are discarded whole
+    for (int p = 0; p < PORTS; p++) begin
+      send(frame_for(p, 0, 0, 0, 50, 12, 8));
+    end
+    wait_ports_idle();
+    for (int p = 0; p < port_total; p++) begin
+      write_port_enable(p, 1'b1);
+    end
+
+    // a and b straddle a slot boundary, so that slotId differs between them
+    start_symbols(7015);
+    wait_tick();
+    a = accepting;
+    wait_window(200);
+    send_port_mix(a, 0);
+    wait_ports_idle();
+
+    wait_next(a);
+    b = accepting;
+    wait_closed(a);
+    wait_window(200);
+    send_port_mix(b, 1, RACE_PORT);
+    fork
+      drain_all_written(a);
+      race_flow_writes(b);
+    join
+    wait_ports_idle();
+    wait_next(b);
+    wait_closed(b);
+    race_outcomes(b);
+    drain_all_written(b);
+    if ((a / 14) % 2 == (b / 14) % 2) begin
+      fail($sformatf("bench timing: symbols %0d and %0d share a slotId", a, b));
+    end
+    finish_run();
+  endtask
+
   task automatic run_workload();
     int seq [PORTS][2];
     int symbols = 3;
@@ -2463,7 +2640,7 @@ module fhrx_tb;
       watchdog_cycles = 30000;
     end
     if (!(test_name inside {"basic", "widths", "sequence", "review", "sections", "reset_core",
-                            "reset_cfg", "reset_rx", "registers", "workload"})) begin
+                            "reset_cfg", "reset_rx", "registers", "workload", "ports"})) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
     end
@@ -2536,6 +2713,13 @@ module fhrx_tb;
     #1;
     if (test_name == "workload") begin
       run_workload();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "ports") begin
+      run_ports();
     end
   end
 

@@ -8,7 +8,7 @@ build=$root/build/tb
 threads=${THREADS:-4}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(basic widths sequence review sections reset_core reset_cfg reset_rx registers workload)
+  tests=(basic widths sequence review sections reset_core reset_cfg reset_rx registers workload ports)
 fi
 
 # Kit cells used by the clock wrappers, renamed from the RVT models to the
