@@ -15,7 +15,8 @@ PORT_LEF := $(PORT)/fhrx_port.lef
 PORT_LIB := $(PORT)/fhrx_port.lib
 
 # The OpenROAD flow scripts on our configuration, pinned to our thread count
-PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after another, also under a parallel make.
+PORT_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1
 

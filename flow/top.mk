@@ -24,7 +24,8 @@ STANDIN := $(TOP)/standin
 PARTITION_LEF ?= $(PORT_LEF)
 PARTITION_LIB ?= $(PORT_LIB)
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after another, also under a parallel make.
+TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
