@@ -35,3 +35,5 @@ endef
 
 # Equivalence of the placed partition
 include tools/equivalence.mk
+
+include tools/simulation.mk

@@ -1,0 +1,89 @@
+# Simulation checks with poppy: a scan shift through the placed partition's
+# chains, and the top's control outputs in four states after reset. This file
+# is read before flow/flow.mk, so the flow's paths appear in recipes only.
+
+SIMULATION_EXE := poppy
+SIMULATION_THREADS := 2
+SIMULATION = $(SIMULATION_EXE) sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --seed 1 -nospecify
+
+.PHONY: port-scan-sim four-state
+
+# Kit cell models under every threshold flavor, for the netlist and for the
+# RTL's clock wrappers
+SIMULATION_CELLS = $(BUILD)/simulation/cells.v
+
+$(SIMULATION_CELLS): tests/cell_models.py
+	@python3 tests/cell_models.py $(ASAP7_DIR)/verilog/stdcell $@ >/dev/null
+
+# Scan shift of the placed partition
+# The chain lengths come from the floorplan check's record of the stitch, so
+# the database is read as it stands and never rebuilt here.
+SCAN_SIM = $(BUILD)/scan_sim
+
+# $(call scan_shift,FOLDER) traces the chains of FOLDER/fhrx_port_placed.v and
+# shifts them in the simulator, with the log in FOLDER/sim.log
+define scan_shift
+python3 tests/scan/scan_chains.py $(1)/fhrx_port_placed.v $(PORT)/check_floorplan.log $(1)/chains.svh \
+  >$(1)/chains.txt 2>&1 && \
+$(SIMULATION) --top scan_shift_tb -I $(1) $(SIMULATION_CELLS) $(1)/fhrx_port_placed.v \
+  tests/scan/scan_shift_tb.sv >$(1)/sim.log 2>&1
+endef
+
+port-scan-sim: $(SIMULATION_CELLS)
+	@test -f $(PORT_RESULTS)/3_place.odb || { echo "FAIL: no placed database, run make port-place first"; exit 1; }
+	@test $(PORT)/check_floorplan.log -nt $(PORT_RESULTS)/3_place.odb \
+	  || { echo "FAIL: no floorplan check of the placed database, run make port-check first"; exit 1; }
+	@rm -rf $(SCAN_SIM)
+	@mkdir -p $(SCAN_SIM)/case
+	@DATABASE=$(PORT_RESULTS)/3_place.odb NETLIST_FILE=$(SCAN_SIM)/fhrx_port_placed.v \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(SIMULATION_THREADS) flow/common/write_netlist.tcl \
+	  >$(SCAN_SIM)/netlist.log 2>&1 || { tail -20 $(SCAN_SIM)/netlist.log; exit 1; }
+	@$(call scan_shift,$(SCAN_SIM)); \
+	  status=$$?; \
+	  cat $(SCAN_SIM)/chains.txt; \
+	  grep -h -e '^chain' -e '^SCAN SHIFT' -e '^ERROR' $(SCAN_SIM)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_SIM)/sim.log \
+	    || { echo "FAIL: scan shift of the placed fhrx_port"; exit 1; }
+	@python3 tests/cases/fhrx_port_scan_link.py $(SCAN_SIM)/fhrx_port_placed.v $(SCAN_SIM)/case/fhrx_port_placed.v
+	@$(call scan_shift,$(SCAN_SIM)/case); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL: the scan shift passed tests/cases/fhrx_port_scan_link.py"; exit 1; \
+	  elif ! grep -q '^SCAN SHIFT FAIL' $(SCAN_SIM)/case/sim.log; then \
+	    cat $(SCAN_SIM)/case/chains.txt; tail -5 $(SCAN_SIM)/case/sim.log; \
+	    echo "FAIL: the scan shift did not run on tests/cases/fhrx_port_scan_link.py"; exit 1; \
+	  else \
+	    grep -h -e '^chain ' -e '^ *1 ' $(SCAN_SIM)/case/chains.txt; \
+	    grep -h '^ERROR' $(SCAN_SIM)/case/sim.log; \
+	    echo "Rejected as expected: tests/cases/fhrx_port_scan_link.py"; \
+	  fi
+
+# Four-state check of the top RTL
+FOUR_STATE = $(BUILD)/four_state
+
+# $(call four_state,RTL_FOLDER,LOG), packages first. The damaged copy is
+# written by the recipe itself, so the sources are listed by the shell.
+define four_state
+$(SIMULATION) --top fhrx_x_tb $$(ls $(1)/*_pkg.sv) $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$') \
+  tb/fakeram7_2048x39.sv $(SIMULATION_CELLS) tests/four_state/fhrx_x_tb.sv >$(2) 2>&1
+endef
+
+four-state: $(SIMULATION_CELLS)
+	@mkdir -p $(FOUR_STATE)
+	@$(call four_state,rtl,$(FOUR_STATE)/sim.log); \
+	  status=$$?; \
+	  grep -h -e '^read of' -e '^drain:' -e '^FOUR STATE' -e '^ERROR' $(FOUR_STATE)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^FOUR STATE PASS' $(FOUR_STATE)/sim.log \
+	    || { echo "FAIL: unknown control outputs of fhrx after reset"; exit 1; }
+	@tests/cases/fhrx_x_reset.sh rtl $(FOUR_STATE)/case/rtl
+	@$(call four_state,$(FOUR_STATE)/case/rtl,$(FOUR_STATE)/case/sim.log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL: the four-state check passed tests/cases/fhrx_x_reset.sh"; exit 1; \
+	  elif ! grep -q '^FOUR STATE FAIL' $(FOUR_STATE)/case/sim.log; then \
+	    tail -5 $(FOUR_STATE)/case/sim.log; \
+	    echo "FAIL: the four-state check did not run on tests/cases/fhrx_x_reset.sh"; exit 1; \
+	  else \
+	    grep -h '^ERROR' $(FOUR_STATE)/case/sim.log; \
+	    echo "Rejected as expected: tests/cases/fhrx_x_reset.sh"; \
+	  fi
