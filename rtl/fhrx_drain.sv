@@ -43,6 +43,16 @@ module fhrx_drain
   output logic [1:0]                            cnt_ecc_uncorrectable
 );
 
+  // Assertions start after the first reset. From a random start the reset
+  // synchronizer's plain stages can show the reset released for a few cycles.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BEATS_PER_PRB = RES_PER_PRB / 2;
   localparam int BEAT_INDEX_W = 9;
   localparam int READ_DELAY = 4;
@@ -309,9 +319,9 @@ module fhrx_drain
   end
 
   // first beat seven cycles after acceptance
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(accept, 7) |-> drain_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(accept, 7) |-> drain_valid);
 
   // a new request never meets a running one
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(request_new && gen_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(request_new && gen_active));
 
 endmodule

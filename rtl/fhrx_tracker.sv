@@ -47,6 +47,16 @@ module fhrx_tracker
   output logic                                 count_symbol_forced
 );
 
+  // Assertions start after the first reset. From a random start the reset
+  // synchronizer's plain stages can show the reset released for a few cycles.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int NUM_SLOTS = 2;
   localparam int LATE_DEPTH = 8;
 
@@ -168,7 +178,7 @@ module fhrx_tracker
     assign head[port] = head_q;
 
     // A partition that runs more than two events ahead of the tracker loses one.
-    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop[port] && fill_q == 2'd2));
+    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop[port] && fill_q == 2'd2));
   end
 
   // arrival order
@@ -241,7 +251,7 @@ module fhrx_tracker
     end
   end
 
-  order_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(order_push && !order_pop && order_fill_q == 5'(ORDER_DEPTH)));
+  order_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(order_push && !order_pop && order_fill_q == 5'(ORDER_DEPTH)));
 
   // ---------------------------------------------------------------------------
   // Slot lanes

@@ -39,6 +39,16 @@ module grid_xbar
   output logic                                  late_write
 );
 
+  // Assertions start after the first reset. From a random start the reset
+  // synchronizer's plain stages can show the reset released for a few cycles.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LANES = 4;
   localparam int GROUPS = NUM_BANKS / LANES;
   localparam int DEPTH = RE_CREDITS / LANES;
@@ -193,7 +203,7 @@ module grid_xbar
       end
 
       // the partition holds a credit for every write it sends on this lane
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         push |-> !entry_valid[DEPTH - 1]);
     end
 
@@ -213,12 +223,12 @@ module grid_xbar
 
     assign latency_start[port] = (re_valid[port] && grid_ready && lane_empty[port][re_bank[port][1:0]]) ? (NUM_BANKS'(1) << re_bank[port]) : '0;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       ($past(latency_start[port], WRITE_LATENCY) != '0) && (($past(latency_start[port], WRITE_LATENCY) & ($past(latency_contended[port], WRITE_LATENCY - 1) | $past(drain_rd, WRITE_LATENCY - 2))) == '0)
       |-> (bank_ce[$past(re_bank[port], WRITE_LATENCY)] && bank_we[$past(re_bank[port], WRITE_LATENCY)] && (bank_addr[$past(re_bank[port], WRITE_LATENCY)] == $past(re_addr[port], WRITE_LATENCY)) && (bank_wdata[$past(re_bank[port], WRITE_LATENCY)] == $past(re_data[port], WRITE_LATENCY))) || bank_dropped[$past(re_bank[port], WRITE_LATENCY)]);
 
     // no write before the clear ends
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) re_valid[port] |-> grid_ready);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) re_valid[port] |-> grid_ready);
   end
 
   // bank arbiters and pin registers

@@ -43,6 +43,16 @@ module port_out
   output logic [MASK_PRBS-1:0]   ev_mask
 );
 
+  // Assertions start after the first reset. From a random start the reset
+  // synchronizer's plain stages can show the reset released for a few cycles.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LANES = 4;
   localparam int CREDIT_W = $clog2(LANE_CREDITS + 1);
 
@@ -243,7 +253,7 @@ module port_out
     end
   end
 
-  mark_before_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mark_q && send_end));
+  mark_before_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(mark_q && send_end));
 
   // ------------------------------------------------------------------
   // output registers
