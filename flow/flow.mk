@@ -119,3 +119,6 @@ port-picture: $(PORT_DEF)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS)" DEF_FILE=$(PORT_DEF) IMAGE_FILE=runs/fhrx_port_place.png \
 	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 500 }' $(PORT_DEF)) \
 	  openroad -no_init -exit flow/common/picture.tcl
+
+# Clock tree to GDS and sign-off
+include flow/port_route.mk

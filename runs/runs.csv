@@ -12,3 +12,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-20-place-abstract (macro halo only),fhrx,placement,-0.046,-0.072,0.035,0.0985,,9956
 2026-12-20-place-abstract (edge strips),fhrx,placement,-0.013,-0.013,0.020,0.0955,,9958
 2026-12-20-place-abstract,fhrx,placement,0.064,0.000,0.020,0.0968,,9888
+2026-12-20-port-route,fhrx_port,route,0.081,0.000,0.011,0,0,3999
