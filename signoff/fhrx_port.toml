@@ -61,3 +61,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# Reserved register bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "scan_mode"]
+reason = "bits 30:20 of FLOW_ENTRY are reserved and no other partition register has them; scan_mode only selects the top's test clock muxes, which lie outside the partition"
+
+# Clock-domain crossings of the input FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.write_gray_q", "u_cdc.read_gray_q", "u_cdc.rx_live_q", "u_cdc.core_live_q", "u_cdc.rx_seen_echo_q", "u_cdc.core_seen_echo_q"]
+reason = "the FIFO's Gray-coded pointers and the reset handshake flags, each through a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.g_entry[*].entry_q"]
+to = ["u_cdc.dropping_q", "u_cdc.passing_q", "u_cdc.skid_q"]
+reason = "FIFO words, read on core_clk only behind the synchronized write pointer, which shows them written and stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_cdc.u_rx_reset_sync.meta_q", "u_cdc.u_rx_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the MAC-side reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q", "u_cdc.u_rx_reset_sync.meta_q", "u_cdc.u_rx_reset_sync.sync_q"]
+modes = ["shift"]
+reason = "in shift mode scan_clk clocks both reset synchronizers, which still take their resets only at the first two stages"
