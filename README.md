@@ -55,9 +55,12 @@ estimates.
 | Line and branch coverage | 90% | 98.8% and 96.9% | `signoff run --only coverage` |
 | Placed partition against its RTL | proved equal | proved, 304 compare points | `make port-equivalence` |
 
-Open: the partition's gate-level runs (an assertion fired from a random
-start before the reset had acted; the assertions now wait for the first
-reset, and the check is to be run again), its utilization (65.3% against
+The partition's gate-level runs failed in that sign-off run, because an
+assertion fired from a random start before the reset had acted; the
+assertions now wait for the first reset (commit 546b3be), and a rerun of
+that check passed all 44 items.
+
+Open: the partition's utilization (65.3% against
 58%: scan, the clock tree and hold buffers add about five points to a core
 sized for 58% at synthesis), the skew schedule, and the record of its
 figures. The top's clock tree, routing, GDS and sign-off, the flat timing
