@@ -1388,7 +1388,7 @@ module fhrx_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
