@@ -18,10 +18,11 @@ table (doc/design_review.rst) and the reference models (doc/model.rst).
 
 ## Status
 
-Nothing is signed off yet. The partition has been carried to GDS and through
-one whole sign-off run (commit 4a0b307, run record
-runs/2026-12-20-port-route.rst): every timing, electrical, layout, DRC, LVS,
-IR and power check passed, and the open items are listed in signoff/pending.
+The partition `fhrx_port` is signed off by the sign-off command: SIGNOFF PASS
+with 27 checks passed (layout of commit 4a0b307, RTL and settings of commit
+c47acc8, run record runs/2026-12-20-port-signoff.rst). Its utilization misses
+the specification's 58%, a target of our own that stands in signoff/pending.
+The top is not signed off.
 The top is synthesized and placed against the placed partition's abstract
 (commit b57dace, runs/2026-12-20-place-abstract.rst); its clock tree,
 routing and sign-off are the next work. Bench and mutant figures come from
