@@ -7,7 +7,9 @@ assertions wait for the first reset; the logic is the same), was judged by
 check that applies passed except ``record``, which failed only because the
 pending list still held a row for it when the run started; the run wrote
 runs/signoff.csv, and the row was then removed. A second whole run, without
-``--record``, was started from commit 3c66168 to confirm the verdict.
+``--record``, on the settings of commit 3c66168, gave ``SIGNOFF PASS
+fhrx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, goals, faults``.
 
 .. code-block:: text
 

@@ -20,7 +20,7 @@ table (doc/design_review.rst) and the reference models (doc/model.rst).
 
 The partition `fhrx_port` is signed off by the sign-off command: SIGNOFF PASS
 with 27 checks passed (layout of commit 4a0b307, RTL and settings of commit
-c47acc8, run record runs/2026-12-20-port-signoff.rst). Its utilization misses
+3c66168, run record runs/2026-12-20-port-signoff.rst). Its utilization misses
 the specification's 58%, a target of our own that stands in signoff/pending.
 The top is not signed off.
 The top is synthesized and placed against the placed partition's abstract
