@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 # is read again so that the port budgets count from the mean clock arrival
 # of the routed tree, as at sign-off.
 set_mode func
-read_sdc $::env(PORT_FLOW_SDC)
+read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Shift mode
@@ -19,9 +19,9 @@ set_propagated_clock [all_clocks]
 # scan enable pin that scan_en reaches without a buffer. The scenes must
 # exist before the SDC is read, or the port budgets get no reference pin.
 set_mode shift
-define_scene shift_slow -mode shift -liberty [lmap lib [get_libs *_SS_*] { get_name $lib }]
-define_scene shift_fast -mode shift -liberty [lmap lib [get_libs *_FF_*] { get_name $lib }]
-read_sdc -mode shift $::env(PORT_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_mode func
 
