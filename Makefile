@@ -17,6 +17,10 @@ help:
 -include flow/top.mk
 # reference models
 -include model/model.mk
+# our own checks of targets that the sign-off command doesn't measure
+-include checks/offsets.mk
+-include checks/area.mk
+-include checks/flat.mk
 # continuous integration and sign-off targets
 -include signoff/signoff.mk
 

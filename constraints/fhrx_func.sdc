@@ -53,19 +53,6 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n*] 6400
 set_false_path -hold -from [get_ports rx_rst_n*]
 
-# MAC receive clock crossings
-# Each partition's input FIFO crosses its rx_clk and core_clk with Gray
-# pointers and two-stage synchronizers. The bound of one core_clk period
-# keeps the pointer bits within one sampling cycle of each other. These
-# paths lie inside the partitions and are seen when the levels are timed
-# flat.
-foreach port {0 1 2 3 4 5 6 7} {
-  set_max_delay -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks core_clk] 1000
-  set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks core_clk]
-  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$port] 1000
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$port]
-}
-
 # MAC receive streams
 foreach port {0 1 2 3 4 5 6 7} {
   set rx_outside [at_mean_arrival rx_clk$port]

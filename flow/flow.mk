@@ -12,7 +12,6 @@ PORT_SDC := constraints/fhrx_port_func.sdc constraints/fhrx_port_shift.sdc const
 PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx_port.json"))["files"]))')
 PORT_DEF := $(PORT)/fhrx_port_placed.def
 PORT_LEF := $(PORT)/fhrx_port.lef
-PORT_LIB := $(PORT)/fhrx_port.lib
 
 # The OpenROAD flow scripts on our configuration, pinned to our thread count
 # The flow's steps run one after another, also under a parallel make.
@@ -63,15 +62,24 @@ $(PORT_DEF): $(PORT_RESULTS)/3_place.odb
 	$(PORT_FLOW) 3_place.odb.def
 	cp $(PORT_RESULTS)/3_place.odb.def $@
 
-# Abstract for the top: the LEF and a timing view at the slow corner, from
-# the functional constraints
-port-abstract: $(PORT_LEF) $(PORT_LIB)
+# Abstract of the placed partition: the LEF and a timing view at each
+# corner, each written in a session of its own, from the functional
+# constraints. CI's early run of the top reads them before anything is
+# routed.
+PORT_CORNER_LIBS_slow := $(SLOW_LIBS)
+PORT_CORNER_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_LIBS))
+PORT_CORNER_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-$(PORT_LEF) $(PORT_LIB) &: $(PORT_RESULTS)/3_place.odb flow/common/write_abstract.tcl $(PORT_SDC)
-	@FLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC_FILE=constraints/fhrx_port_func.sdc \
-	  LEF_FILE=$(PORT_LEF) LIB_FILE=$(PORT_LIB) $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_THREADS) \
-	  flow/common/write_abstract.tcl >$(PORT)/abstract.log 2>&1 || { tail -20 $(PORT)/abstract.log; exit 1; }
-	@echo "abstract of fhrx_port in $(PORT_LEF) and $(PORT_LIB)"
+port-abstract: $(PORT_LEF) $(foreach corner,slow typical fast,$(PORT)/fhrx_port_$(corner).lib)
+
+$(PORT_LEF): $(PORT)/fhrx_port_slow.lib
+
+$(PORT)/fhrx_port_%.lib: $(PORT_RESULTS)/3_place.odb flow/common/write_abstract.tcl $(PORT_SDC)
+	@FLOW_LIBS="$(PORT_CORNER_LIBS_$*)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$< SDC_FILE=constraints/fhrx_port_func.sdc \
+	  LIB_FILE=$@ $(if $(filter slow,$*),LEF_FILE=$(PORT_LEF)) \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/common/write_abstract.tcl >$(PORT)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(PORT)/abstract_$*.log; exit 1; }
+	@echo "abstract of fhrx_port at the $* corner in $@"
 
 # Checks of the placed partition, in both modes
 # Utilization and outline are the specification's targets for the partition

@@ -1,7 +1,7 @@
 # Layout flow of the port partition after placement: clock tree, routing,
 # final database and GDS, and sign-off
 
-.PHONY: port-cts port-grt port-route port-final port-signoff port-route-picture port-route-report
+.PHONY: port-cts port-grt port-route port-final port-views port-signoff port-route-picture port-route-report
 
 include tools/route.mk
 
@@ -48,6 +48,27 @@ $(PORT_FINAL)/fhrx_port.def $(PORT_FINAL)/fhrx_port.gds &: $(PORT_RESULTS)/5_rou
 	mkdir -p $(PORT_FINAL)
 	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/fhrx_port.def
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/fhrx_port.gds
+
+# Hand-off views of the routed partition: netlist, extracted parasitics,
+# LEF and a timing view for each corner, each written in a session of its own
+PORT_VIEWS := $(PORT_FINAL)/fhrx_port.lef $(foreach corner,slow typical fast,$(PORT_FINAL)/fhrx_port_$(corner).lib)
+
+port-views: $(PORT_VIEWS) $(PORT_FINAL)/fhrx_port.v
+
+$(PORT_FINAL)/fhrx_port.v $(PORT_FINAL)/fhrx_port.spef &: $(PORT_FINAL)/fhrx_port.def
+	DATABASE=$(PORT_RESULTS)/6_final.odb NETLIST_FILE=$(PORT_FINAL)/fhrx_port.v \
+	  $(LAYOUT_EXE) -no_init -exit flow/common/write_netlist.tcl >$(PORT)/netlist.log 2>&1
+	DATABASE=$(PORT_RESULTS)/6_final.odb RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules SPEF_FILE=$(PORT_FINAL)/fhrx_port.spef \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/common/write_spef.tcl >$(PORT)/spef.log 2>&1
+
+$(PORT_FINAL)/fhrx_port.lef: $(PORT_FINAL)/fhrx_port_slow.lib
+
+$(PORT_FINAL)/fhrx_port_%.lib: $(PORT_FINAL)/fhrx_port.spef flow/common/write_abstract.tcl $(PORT_SDC)
+	FLOW_LIBS="$(PORT_CORNER_LIBS_$*)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$(PORT_RESULTS)/6_final.odb \
+	  SPEF_FILE=$< SDC_FILE=constraints/fhrx_port_func.sdc LIB_FILE=$@ \
+	  $(if $(filter slow,$*),LEF_FILE=$(PORT_FINAL)/fhrx_port.lef) \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/common/write_abstract.tcl >$(PORT)/view_$*.log 2>&1 \
+	  || { tail -20 $(PORT)/view_$*.log; exit 1; }
 
 # The whole sign-off of the routed partition. It takes most of the machine,
 # so only one runs at a time.

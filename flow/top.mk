@@ -14,15 +14,17 @@ TOP_RTL := $(filter-out rtl/port_%,$(shell python3 -c 'import json; print(" ".jo
 BANK_LEF := $(ASAP7_DIR)/lef/fakeram7_2048x39.lef
 BANK_LIB := $(ASAP7_LIBS)/fakeram7_2048x39.lib
 
-# Partition abstract
-# The top is laid out against the placed partition's own abstract, which
-# port-abstract writes, so the partition is placed first. The stand-in has
+# Partition views
+# The top is laid out against the routed partition's LEF and its timing
+# view at each corner, so the partition is routed first. The stand-in has
 # the planned outline, pin sides and port budgets. It comes with synthesis,
 # which needs no placed partition, and can still be given by hand, as in
 # PARTITION_LEF=$(TOP)/standin/fhrx_port.lef PARTITION_LIB=$(TOP)/standin/fhrx_port.lib
 STANDIN := $(TOP)/standin
-PARTITION_LEF ?= $(PORT_LEF)
-PARTITION_LIB ?= $(PORT_LIB)
+PARTITION_LEF ?= $(PORT_FINAL)/fhrx_port.lef
+PARTITION_LIB ?= $(PORT_FINAL)/fhrx_port_slow.lib
+PARTITION_FAST_LIB ?= $(PORT_FINAL)/fhrx_port_fast.lib
+PARTITION_GDS ?= $(PORT_FINAL)/fhrx_port.gds
 
 # The flow's steps run one after another, also under a parallel make.
 TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -117,3 +119,6 @@ top-picture: $(TOP_DEF)
 	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 700 }' $(TOP_DEF)) \
 	  LEF_FILES="$(CELL_LEFS) $(BANK_LEF) $(PARTITION_LEF)" \
 	  openroad -no_init -exit flow/common/picture.tcl
+
+# Clock tree to GDS and sign-off
+include flow/top_route.mk

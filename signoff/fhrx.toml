@@ -20,10 +20,20 @@ sdc = ["constraints/fhrx_shift.sdc"]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.sv"]
 
-# The port partition, placed eight times from its abstract
+# The port partition, placed eight times from its routed views. The early
+# run in CI, which has no routed partition, points these at the placed
+# partition's views.
+[vars]
+partition = "build/fhrx_port/final/fhrx_port"
+partition_slow = "build/fhrx_port/final/fhrx_port_slow"
+partition_typical = "build/fhrx_port/final/fhrx_port_typical"
+partition_fast = "build/fhrx_port/final/fhrx_port_fast"
+
 [[macro]]
 name = "fhrx_port"
-lef = "build/fhrx/standin/fhrx_port.lef"
+lef = "$partition.lef"
+gds = "$partition.gds"
+lib = { slow = "$partition_slow.lib", typical = "$partition_typical.lib", fast = "$partition_fast.lib" }
 model = ["rtl/fhrx_port.sv"]
 
 # Scan ports carry no data in the functional mode; each keeps 10% of its

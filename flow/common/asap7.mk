@@ -23,3 +23,10 @@ CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # and the RTL, DFFHQx4 has no scan twin, and registers stay LVT.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+
+# From the clock tree on, the hold cells HB1xp67 to HB4xp67 are freed for
+# hold repair: they give more delay per area than BUFx2. The other
+# fractional drives stay out.
+FRACTIONAL_CELLS := $(shell awk '/^MACRO .*xp.*_ASAP7_75t_L/ && !/^MACRO HB/ { sub(/_ASAP7_75t_L$$/, "", $$2); print $$2 "_ASAP7*" }' \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef)
+ROUTE_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(FRACTIONAL_CELLS)

@@ -1,9 +1,20 @@
-# Abstract of a placed level for its parent: LEF and a timing view at one corner
+# Abstract of a level for its parent: LEF and a timing view at one corner
+# Each corner's view is written in a session of its own. With several
+# corners loaded, every view gets the slow corner's clock-to-output, which
+# hides hold misses at the parent.
 
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
+
+# A routed level is timed on its extracted wires through its built tree, so
+# the view carries the tree's insertion delay.
+set routed [info exists ::env(SPEF_FILE)]
+if {$routed} {
+  read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+}
 
 # The timing model adds a port's driving cell to every arc from that port,
 # the clock ports included, and the parent then counts its own driver twice.
@@ -11,6 +22,9 @@ read_db $::env(DATABASE)
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
 # scan_en is held low in the functional mode, but the parent's shift mode
 # times it, so its checks stay in the view.
@@ -20,10 +34,14 @@ unset_case_analysis [get_ports scan_en]
 # bounds its reset ports without a clock, and a check on a pin that only
 # unclocked paths reach counts there as an unconstrained endpoint. The
 # release is still bounded in here, from the pin to the synchronizers.
-set_false_path -from [get_ports {core_rst_n rx_rst_n}]
+set_false_path -from [get_ports *rst_n*]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model $::env(LIB_FILE)
-write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+if {[info exists ::env(LEF_FILE)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+}

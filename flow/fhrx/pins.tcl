@@ -21,4 +21,10 @@ set_io_pin_constraint -region right:* -pin_names {drain_* rpt_*}
 set_io_pin_constraint -region top:* -pin_names {s_axil_* cfg_clk_out cfg_rst_n}
 
 # Symbol timing, the core clock and test on the south
-set_io_pin_constraint -region bottom:* -pin_names {sym_* core_clk core_rst_n scan_*}
+# The clock pins sit in the middle of the edge. From a corner, the tree's
+# longest branch ran 1,000 um to the far corner, and every other branch was
+# delayed to match it.
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names {core_clk scan_clk}
+set_io_pin_constraint -region bottom:* -pin_names {sym_* core_rst_n scan_en scan_mode scan_in* scan_out*}

@@ -14,8 +14,8 @@ export LAYER_PARASITICS_FILE = flow/common/clock_rc.tcl
 # again so that the port budgets follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/fhrx_port/post_cts.tcl
-export PORT_FLOW_SDC = constraints/fhrx_port_func.sdc
-export PORT_SHIFT_SDC = constraints/fhrx_port_shift.sdc
+export FLOW_FUNC_SDC = constraints/fhrx_port_func.sdc
+export FLOW_SHIFT_SDC = constraints/fhrx_port_shift.sdc
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12_ASAP7_75t_L $(LAYOUT_CTS_ARGS)

@@ -10,7 +10,7 @@ foreach clock [all_clocks] {
   unset_input_delay -clock $clock [all_inputs]
   unset_output_delay -clock $clock [all_outputs]
 }
-read_sdc $::env(PORT_FLOW_SDC)
+read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
