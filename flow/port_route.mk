@@ -19,7 +19,7 @@ port-cts: $(PORT_RESULTS)/4_cts.odb
 
 $(PORT)/cts.inputs: $(PORT_RESULTS)/3_place.odb FORCE
 	@$(HASH_INPUTS) $@ $< $(PORT_SDC) $(PORT_CONFIG) $(PORT_ROUTE_CONFIG) \
-	  flow/fhrx_port/post_cts.tcl flow/common/clock_rc.tcl \
+	  flow/fhrx_port/post_cts.tcl flow/common/clock_rc.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv \
 	  "CTS=$(LAYOUT_CTS_ARGS)" LAYOUT=$(LAYOUT_VERSION)
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT)/cts.inputs

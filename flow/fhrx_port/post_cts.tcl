@@ -14,6 +14,12 @@ read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Skew schedule, built on the tree and recorded planned against achieved
+source flow/common/skew_schedule.tcl
+apply_skew_schedule fhrx_port
+report_skew_schedule fhrx_port $::env(REPORTS_DIR)/skew_schedule.csv
+estimate_parasitics -placement
+
 # Setup and hold repair at both corners
 repair_timing_helper
 detailed_placement
