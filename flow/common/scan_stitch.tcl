@@ -43,6 +43,72 @@ proc serpentine {cells core} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# With SCAN_GROUP_BY_GATE set, the registers behind one clock gate follow
+# each other in the chain, and the gates' groups and the free registers
+# are ordered by location among themselves. A link then stays inside one
+# branch of the clock tree, where the skew and so the hold cells are least.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+proc center {cells} {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    set x [expr {$x + $cell_x}]
+    set y [expr {$y + $cell_y}]
+  }
+  list [expr {round($x / [llength $cells])}] [expr {round($y / [llength $cells])}]
+}
+
+proc scan_order {cells core} {
+  if {![info exists ::env(SCAN_GROUP_BY_GATE)] || !$::env(SCAN_GROUP_BY_GATE)} {
+    return [serpentine $cells $core]
+  }
+  set groups {}
+  set free {}
+  foreach cell $cells {
+    set gate [clock_gate_of $cell]
+    if {$gate eq ""} {
+      lappend free $cell
+    } else {
+      dict lappend groups $gate $cell
+    }
+  }
+
+  # Groups and free registers, each at its place, in serpentine order
+  set width [expr {[$core dx]}]
+  set height [expr {[$core dy]}]
+  set items [expr {[llength $free] + [dict size $groups]}]
+  set strips [expr {max(1, round(sqrt($items * double($height) / $width)))}]
+  set pitch [expr {double($height) / $strips}]
+  set keyed {}
+  foreach cell $free {
+    lassign [$cell getLocation] x y
+    set strip [expr {min($strips - 1, int(($y - [$core yMin]) / $pitch))}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] [list $cell]]
+  }
+  dict for {gate members} $groups {
+    lassign [center $members] x y
+    set strip [expr {min($strips - 1, int(($y - [$core yMin]) / $pitch))}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] [serpentine $members $core]]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[lindex $item 2]
+  }
+  return $order
+}
+
 set core [$block getCoreArea]
 set stitched 0
 dict for {domain chain_ports} $chains_of_domain {
@@ -66,7 +132,7 @@ dict for {domain chain_ports} $chains_of_domain {
       lappend plain $inst
     }
   }
-  set order [concat [serpentine $plain $core] [serpentine $scheduled $core]]
+  set order [concat [scan_order $plain $core] [scan_order $scheduled $core]]
 
   # Equal shares, in order
   set count [llength $chain_ports]

@@ -65,3 +65,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CLOCK_ROOTS = u_clocks.u_core_clock_mux.* core_clk u_clocks.u_cfg_clock_mux.* cfg_clk
 export SCAN_CHAINS = core_clk {32 33 34} cfg_clk {35}
 export SCAN_OWN_SEGMENTS = u_tracker.g_slot*.row_q* u_xbar.g_bank* u_xbar.bank_*
+# The crossbar's lane entries and the tracker's bitmap rows sit behind clock
+# gates, whose branches of the tree differ by up to 55 ps at FF. Their
+# registers follow each other in the chains.
+export SCAN_GROUP_BY_GATE = 1

@@ -13,9 +13,11 @@ export ASAP7_USE_VT = $(FLOW_VT)
 override export DONT_USE_CELLS = $(FLOW_DONT_USE)
 
 # Floorplan
-# The core is sized from the synthesized area, with scan flops, for 58%
-# utilization, and is twice as wide as tall.
-export CORE_UTILIZATION = 58
+# The core is sized from the synthesized area, with scan flops, and is
+# twice as wide as tall. The clock tree, repair and about 3,100 hold
+# buffers add 13% to that area, so 51% of the core at synthesis ends near
+# the specification's 58% after routing (65.5% when sized for 58%).
+export CORE_UTILIZATION = 51
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = flow/fhrx_port/pre_floorplan.tcl
@@ -35,5 +37,5 @@ export PRE_IO_PLACEMENT_TCL = flow/fhrx_port/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 0.192
 export SCAN_CHAINS = core_clk {0 1 2} rx_clk {3}
 # Registers on scheduled clocks, by name pattern, which are stitched into a
-# segment of their own. None are scheduled in this partition yet.
-export SCAN_OWN_SEGMENTS =
+# segment of their own: the flow table's F2 registers.
+export SCAN_OWN_SEGMENTS = u_flow.f2_hit_q* u_flow.f2_index_q* u_flow.f2_stream_q* u_flow.f2_expected_q* u_flow.f2_written_q*
