@@ -14,7 +14,7 @@ FLAT_SCHEDULE := flow/skew_schedule.csv
 
 # The crossings inside the partitions are bounded only when timed flat.
 FLAT_FUNC_SDC := constraints/fhrx_func.sdc constraints/fhrx_flat.sdc
-FLAT_SHIFT_SDC := constraints/fhrx_shift.sdc
+FLAT_SHIFT_SDC := constraints/fhrx_shift.sdc constraints/fhrx_flat_shift.sdc
 
 # One corner a session. The bank has a typical view only, and the
 # constraints derate it for both corners.

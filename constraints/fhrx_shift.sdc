@@ -7,6 +7,19 @@ create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# Each partition's rx_clk pin takes scan_clk through its own test clock mux,
+# straight from the port, while its core_clk pin takes it through the
+# core_clk tree some 350 ps later. The paths between the two inside the
+# partition are crossings in this mode too, so each rx_clk branch is a clock
+# of its own, and flat timing bounds those paths as in the functional mode.
+foreach port {0 1 2 3 4 5 6 7} {
+  set rx_clock_mux [get_cells -filter "ref_name =~ AO22*" u_clocks.g_rx_clock\[$port\].u_rx_clock_mux.*]
+  create_generated_clock -name scan_rx_clk$port -source [get_ports scan_clk] -divide_by 1 \
+    [get_pins -of_objects $rx_clock_mux -filter "direction == output"]
+  set_clock_uncertainty -setup 150 [get_clocks scan_rx_clk$port]
+  set_clock_uncertainty -hold 10 [get_clocks scan_rx_clk$port]
+}
+
 # cfg_clk_out carries scan_clk forwarded
 create_generated_clock -name scan_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
   [get_ports cfg_clk_out]

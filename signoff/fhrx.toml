@@ -1,6 +1,8 @@
 # Top level fhrx: implementation settings
 include = "signoff/fhrx.limits.toml"
 design = "designs/fhrx.json"
+# The top's timing sessions take about ten minutes each at one thread.
+patience = 3
 
 [files]
 synth = "build/fhrx/synth/fhrx.v"
@@ -68,3 +70,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# AXI4-Lite inputs that the register slave ignores, as the interface
+# specification states: the byte offset within the 32-bit word, the
+# protection bits, and the write strobes, since writes take the whole word
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the register slave ignores the byte offset, the protection bits and the write strobes (Firecrest-FHRX interface, Registers)"
+
+# Reset synchronizers of the top
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through the core-side synchronizer, the divider's synchronizer and the register bridge's core-in-reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clocks.u_cfg_reset.meta_q", "u_clocks.u_cfg_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q"]
+modes = ["func"]
+reason = "the register reset asserts asynchronously and is released through its synchronizer; the divider's synchronizer takes both resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q", "u_clocks.u_cfg_reset.meta_q", "u_clocks.u_cfg_reset.sync_q"]
+modes = ["shift"]
+reason = "in shift mode scan_clk clocks every reset synchronizer, which still take their resets only at the first two stages"

@@ -7,38 +7,31 @@ set core_mux [$block findInst u_clocks.u_core_clock_mux.u_mux]
 set core_root [[$core_mux findITerm Y] getNet]
 $::divider_clock connect $core_root
 
-# Test inputs of the other test clock muxes
-# In shift mode scan_clk reached the cfg_clk and rx_clk muxes straight from
-# its port, about 350 ps before it reached the partitions' core_clk pins
-# through the core_clk tree, and the paths between the two domains inside
-# each partition missed hold by up to 600 ps in flat timing. Each mux now
-# takes scan_clk where its partner does: the cfg_clk mux at the root, like
-# the divider, and each rx_clk mux at its partition's core_clk pin. In shift
-# mode these nets carry scan_clk, and in functional mode the muxes ignore
-# the input, so the logic is unchanged.
-proc connect_test_clock {mux_name net} {
-  set test_input [[[ord::get_db_block] findInst $mux_name] findITerm B1]
-  set old_net [$test_input getNet]
-  $test_input disconnect
-  $test_input connect $net
+# Test input of the cfg_clk mux
+# In shift mode scan_clk reached the cfg_clk mux straight from its port,
+# ahead of the core_clk tree, and the 2:1 paths needed hold cells. The mux now takes scan_clk at the root, like the divider. In shift
+# mode that net carries scan_clk, and in functional mode the mux ignores the
+# input, so the logic is unchanged.
+set test_input [[$block findInst u_clocks.u_cfg_clock_mux.u_mux] findITerm B1]
+set old_net [$test_input getNet]
+$test_input disconnect
+$test_input connect $core_root
 
-  # Buffers that fed only this input go with it
-  while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-    set driver [[lindex [$old_net getITerms] 0] getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
-      break
-    }
-    set next_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-    set old_net $next_net
+# Buffers that fed only this input go with it
+while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+  set driver [[lindex [$old_net getITerms] 0] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+    break
   }
+  set next_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $next_net
 }
-connect_test_clock u_clocks.u_cfg_clock_mux.u_mux $core_root
-for {set port 0} {$port < 8} {incr port} {
-  set partition_clock [[[$block findInst u_port$port] findITerm core_clk] getNet]
-  connect_test_clock "u_clocks.g_rx_clock\\\[$port\\\].u_rx_clock_mux.u_mux" $partition_clock
-}
+
+# The divider and the cfg_clk mux stand near the cfg_clk registers, far
+# from the root, so the new wires get repeaters.
+repair_clock_nets
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC can only find once the tree stands. Read it again with the tree
