@@ -498,7 +498,10 @@ read address are all valid in one cycle, the write is served first.
 Addresses below ``0x0100`` are configuration registers on the register clock.
 Addresses from ``0x0100`` are core-side registers, reached through a bridge to
 the core clock; an access to them issued or pending while the core side is in
-reset is answered with SLVERR.
+reset is answered with SLVERR. The core side stays in reset until the
+release of ``core_rst_n`` has passed its synchronizer, so a second assertion
+before then extends the same reset, and an access that was held through both
+completes normally once the core is out of reset.
 
 .. list-table::
    :header-rows: 1

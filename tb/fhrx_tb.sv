@@ -1170,6 +1170,7 @@ module fhrx_tb;
   bit axi_answered;
   int axi_write_wait;
   int axi_read_wait;
+  int axi_answer_cycle;
 
   function automatic void core_released();
     core_down = 1'b0;
@@ -1249,6 +1250,7 @@ module fhrx_tb;
         end
         axi_response = bresp;
         axi_write_wait = axi_waited;
+        axi_answer_cycle = cycle;
         write_answered = 1'b1;
         bready <= 1'b0;
       end
@@ -1259,6 +1261,7 @@ module fhrx_tb;
         axi_read_response = rresp;
         axi_read_data = rdata;
         axi_read_wait = axi_waited;
+        axi_answer_cycle = cycle;
         read_answered = 1'b1;
         rready <= 1'b0;
       end
@@ -1505,6 +1508,10 @@ module fhrx_tb;
   // An optional probe frame goes out before the first tick, when every packet is early.
   task automatic setup_defaults(int first_symbol, bit probe = 1'b0);
     power_on();
+    start_defaults(first_symbol, probe);
+  endtask
+
+  task automatic start_defaults(int first_symbol, bit probe = 1'b0);
     check_reg(REG_ID, 32'h46485258, "ID");
     check_reg(REG_VERSION, 32'h00010000, "VERSION");
     check_reg(REG_CONTROL, 32'h00000021, "CONTROL");
@@ -2066,11 +2073,95 @@ module fhrx_tb;
     wait_tick();
   endtask
 
+  task automatic pulse_core_reset(int width);
+    core_rst_n <= 1'b0;
+    core_down = 1'b1;
+    repeat (width) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_released();
+  endtask
+
+  // Short core resets, before the first setup while the grid clear runs. A
+  // pulse of one cycle must still empty the input FIFO, wherever it falls in
+  // the MAC clock, so port 0 gets a frame before each pulse and must show no
+  // discarded frame after it.
+  task automatic short_core_resets();
+    int discards = port_base(0) + 16'h010 + 4 * DISCARDS;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    int fall_cycle;
+    int refused = 0;
+
+    // port 0 out of reset on both sides
+    wait_cycles(100);
+    for (int phase = 0; phase < 7; phase++) begin
+      send(frame_for(0, 0, 0, 0, 0, 1, 8));
+      wait_ports_idle();
+      wait_cycles(20);
+      check_reg(discards, 1, "port 0 DISCARDS of a frame during the grid clear");
+      @(posedge rx_clk[0]);
+      repeat (phase + 1) @(posedge core_clk);
+      pulse_core_reset(1);
+      wait_cycles(40);
+      check_reg(discards, 0,
+                $sformatf("port 0 DISCARDS after a one-cycle core reset %0d cycles after rx_clk0", phase + 1));
+    end
+    pass("one-cycle core resets over the rx_clk0 period emptied the input FIFO");
+
+    // A read issued as a core reset ends is held until the core is out of
+    // reset. A second short reset then arrives 5 to 15 cycles after the first
+    // has ended, which is after the core has left it. By 8 cycles after the
+    // fall the core side is in reset and any answer it gave before has come
+    // back, so a read still unanswered then must get SLVERR.
+    for (int width = 1; width <= 2; width++) begin
+      for (int delay = 5; delay <= 15; delay++) begin
+        core_rst_n <= 1'b0;
+        core_down = 1'b1;
+        wait_cycles(10);
+        fork
+          axi_access(AXI_READ, REG_CORE_STATUS, 0, value, response, answered, 1'b0, 1'b1);
+          begin
+            while (core_down) begin
+              @(posedge core_clk);
+            end
+            while (cycle < core_release_cycle + delay) begin
+              @(posedge core_clk);
+            end
+            fall_cycle = cycle;
+            pulse_core_reset(width);
+          end
+        join
+        if (!answered) begin
+          fail($sformatf("read held at a %0d-cycle core reset %0d cycles after release got no response",
+                         width, delay));
+        end else if (response == OKAY && axi_answer_cycle > fall_cycle + 8) begin
+          fail($sformatf("read pending at a %0d-cycle core reset %0d cycles after release answered OKAY %0d cycles after the fall",
+                         width, delay, axi_answer_cycle - fall_cycle));
+        end else if (response == SLVERR) begin
+          refused++;
+        end else if (response != OKAY) begin
+          fail($sformatf("read held at a core reset answered %0d", response));
+        end
+      end
+    end
+
+    // the sweep must have caught some reads pending
+    if (refused == 0) begin
+      fail("no read was still pending at any of the short core resets");
+    end else begin
+      pass($sformatf("%0d reads pending at short core resets answered SLVERR, the others within 8 cycles of the fall",
+                     refused));
+    end
+  endtask
+
   task automatic run_reset_core();
     int a;
     frame_t f;
     symbol_cycles = 1500;
-    setup_defaults(40000);
+    power_on();
+    short_core_resets();
+    start_defaults(40000);
     a = accepting;
     wait_window(200);
     for (int p = 1; p < PORTS; p++) begin
