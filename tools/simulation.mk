@@ -1,12 +1,13 @@
-# Simulation checks with poppy: a scan shift through the placed partition's
-# chains, and the top's control outputs in four states after reset. This file
-# is read before flow/flow.mk, so the flow's paths appear in recipes only.
+# Simulation checks with poppy: a scan shift through the chains of the placed
+# partition and of the top, and the top's control outputs in four states
+# after reset. This file is read before flow/flow.mk, so the flow's paths
+# appear in recipes only.
 
 SIMULATION_EXE := poppy
 SIMULATION_THREADS := 2
 SIMULATION = $(SIMULATION_EXE) sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --seed 1 -nospecify
 
-.PHONY: port-scan-sim four-state
+.PHONY: port-scan-sim top-scan-sim four-state
 
 # Kit cell models under every threshold flavor, for the netlist and for the
 # RTL's clock wrappers
@@ -56,6 +57,71 @@ port-scan-sim: $(SIMULATION_CELLS)
 	    grep -h -e '^chain ' -e '^ *1 ' $(SCAN_SIM)/case/chains.txt; \
 	    grep -h '^ERROR' $(SCAN_SIM)/case/sim.log; \
 	    echo "Rejected as expected: tests/cases/fhrx_port_scan_link.py"; \
+	  fi
+
+# Scan shift of the top
+# The top's netlist runs with the routed partition's netlist in all eight
+# places and the banks' model, so that every chain goes from the top's
+# scan_in port to its scan_out port. Its own chains take their lengths from
+# the top's floorplan check, and the partition's chains from the partition's.
+# TOP_SCAN_DATABASE may name the routed 6_final.odb instead.
+SCAN_SIM_TOP = $(BUILD)/scan_sim_top
+TOP_SCAN_DATABASE ?= $(TOP_RESULTS)/3_place.odb
+TOP_SCAN_RECORD ?= $(TOP)/check_floorplan.log
+PORT_SCAN_RECORD ?= $(PORT)/check_floorplan.log
+PORT_SCAN_NETLIST ?= $(PORT_FINAL)/fhrx_port.v
+
+# With the kit's models as they are, a whole shift of the top had not ended
+# after 35 minutes. tests/scan/shift_cells.py writes a copy without the
+# specify blocks, the gates that feed only the timing checks and the
+# assignments that tie the delayed_* nets. Every cell gave the same outputs
+# as the kit's in a random comparison with clock and data changed apart, and
+# the partition's whole shift took 1.3 s with it against 195 s. Note that a
+# clock and data change in the same time step can resolve the other way,
+# because the copy has fewer zero-delay steps inside each cell.
+SHIFT_CELLS = $(SCAN_SIM_TOP)/cells.v
+
+# $(call top_scan_shift,FOLDER) traces the chains of FOLDER/fhrx.v through
+# the partitions and shifts them, with the log in FOLDER/sim.log
+define top_scan_shift
+python3 tests/scan/scan_chains.py $(1)/fhrx.v $(TOP_SCAN_RECORD) $(1)/chains.svh \
+  --block fhrx_port $(PORT_SCAN_NETLIST) $(PORT_SCAN_RECORD) >$(1)/chains.txt 2>&1 && \
+$(SIMULATION) --top top_scan_shift_tb -I $(1) $(SHIFT_CELLS) tb/fakeram7_2048x39.sv \
+  $(PORT_SCAN_NETLIST) $(1)/fhrx.v tests/scan/top_scan_shift_tb.sv >$(1)/sim.log 2>&1
+endef
+
+top-scan-sim: $(SIMULATION_CELLS)
+	@test -f $(TOP_SCAN_DATABASE) || { echo "FAIL: no database $(TOP_SCAN_DATABASE), run make top-place first"; exit 1; }
+	@test $(TOP_SCAN_RECORD) -nt $(TOP_RESULTS)/3_place.odb \
+	  || { echo "FAIL: no floorplan check of the placed top in $(TOP_SCAN_RECORD), run make top-check first"; exit 1; }
+	@test $(PORT_SCAN_RECORD) -nt $(PORT_RESULTS)/3_place.odb \
+	  || { echo "FAIL: no floorplan check of the placed fhrx_port in $(PORT_SCAN_RECORD), run make port-check first"; exit 1; }
+	@test $(PORT_SCAN_NETLIST) -nt $(PORT_RESULTS)/3_place.odb \
+	  || { echo "FAIL: no netlist of the routed fhrx_port in $(PORT_SCAN_NETLIST), run make port-views first"; exit 1; }
+	@rm -rf $(SCAN_SIM_TOP)
+	@mkdir -p $(SCAN_SIM_TOP)/case
+	@python3 tests/scan/shift_cells.py $(SIMULATION_CELLS) $(SHIFT_CELLS)
+	@DATABASE=$(TOP_SCAN_DATABASE) NETLIST_FILE=$(SCAN_SIM_TOP)/fhrx.v \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(SIMULATION_THREADS) flow/common/write_netlist.tcl \
+	  >$(SCAN_SIM_TOP)/netlist.log 2>&1 || { tail -20 $(SCAN_SIM_TOP)/netlist.log; exit 1; }
+	@$(call top_scan_shift,$(SCAN_SIM_TOP)); \
+	  status=$$?; \
+	  cat $(SCAN_SIM_TOP)/chains.txt; \
+	  grep -h -e '^chain' -e '^SCAN SHIFT' -e '^ERROR' $(SCAN_SIM_TOP)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_TOP)/sim.log \
+	    || { echo "FAIL: scan shift of fhrx"; exit 1; }
+	@python3 tests/cases/fhrx_top_scan_link.py $(SCAN_SIM_TOP)/fhrx.v $(SCAN_SIM_TOP)/case/fhrx.v
+	@$(call top_scan_shift,$(SCAN_SIM_TOP)/case); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL: the scan shift passed tests/cases/fhrx_top_scan_link.py"; exit 1; \
+	  elif ! grep -q '^SCAN SHIFT FAIL' $(SCAN_SIM_TOP)/case/sim.log; then \
+	    cat $(SCAN_SIM_TOP)/case/chains.txt; tail -5 $(SCAN_SIM_TOP)/case/sim.log; \
+	    echo "FAIL: the scan shift did not run on tests/cases/fhrx_top_scan_link.py"; exit 1; \
+	  else \
+	    grep -h -e '^chain ' -e '^ *33 ' $(SCAN_SIM_TOP)/case/chains.txt; \
+	    grep -h '^ERROR' $(SCAN_SIM_TOP)/case/sim.log; \
+	    echo "Rejected as expected: tests/cases/fhrx_top_scan_link.py"; \
 	  fi
 
 # Four-state check of the top RTL
