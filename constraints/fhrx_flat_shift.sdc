@@ -8,9 +8,26 @@
 # core_clk period and no hold check. The partition's own shift constraints
 # put one clock on both pins, which holds there, where both pins see the
 # same edge.
+# The bounds name registers, not clocks, because the scan ports are timed
+# against scan_clk too, and their paths into the rx_clk branches are not
+# crossings. The rx_clk registers are also listed under scan_clk, their
+# master, so they are taken out of its list.
+set rx_names {}
 foreach port {0 1 2 3 4 5 6 7} {
-  set_max_delay -ignore_clock_latency -from [get_clocks scan_rx_clk$port] -to [get_clocks scan_clk] 1000
-  set_false_path -hold -from [get_clocks scan_rx_clk$port] -to [get_clocks scan_clk]
-  set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_rx_clk$port] 1000
-  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_rx_clk$port]
+  foreach register [all_registers -clock scan_rx_clk$port] {
+    dict set rx_names [get_full_name $register] 1
+  }
+}
+set core_registers {}
+foreach register [all_registers -clock scan_clk] {
+  if {![dict exists $rx_names [get_full_name $register]]} {
+    lappend core_registers $register
+  }
+}
+foreach port {0 1 2 3 4 5 6 7} {
+  set rx_registers [all_registers -clock scan_rx_clk$port]
+  set_max_delay -ignore_clock_latency -from $rx_registers -to $core_registers 1000
+  set_false_path -hold -from $rx_registers -to $core_registers
+  set_max_delay -ignore_clock_latency -from $core_registers -to $rx_registers 1000
+  set_false_path -hold -from $core_registers -to $rx_registers
 }

@@ -93,7 +93,9 @@ TOP_LAYOUT = $(LAYOUT_EXE) -no_init -exit
 top-check: $(TOP_RESULTS)/3_place.odb
 	$(TOP_CHECK) SDC_FILE=constraints/fhrx_func.sdc $(TOP_LAYOUT) flow/check_flow.tcl
 	$(TOP_CHECK) SDC_FILE=constraints/fhrx_shift.sdc $(TOP_LAYOUT) flow/check_flow.tcl
-	$(TOP_CHECK) $(TOP_LAYOUT) flow/fhrx/check_floorplan.tcl
+	$(TOP_CHECK) $(TOP_LAYOUT) flow/fhrx/check_floorplan.tcl >$(TOP)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -h -e '^FAIL' -e '^Chain' -e '^Top floorplan check' $(TOP)/check_floorplan.log; \
+	  [ $$status -eq 0 ]
 	$(MAKE) --no-print-directory top-check-cases
 
 # The floorplan check must fail on each damaged copy in tests/cases
