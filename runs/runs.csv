@@ -13,3 +13,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-20-place-abstract (edge strips),fhrx,placement,-0.013,-0.013,0.020,0.0955,,9958
 2026-12-20-place-abstract,fhrx,placement,0.064,0.000,0.020,0.0968,,9888
 2026-12-20-port-route,fhrx_port,route,0.081,0.000,0.011,0,0,3999
+2026-12-20-top-route (clock pins in the corner; at the clock tree),fhrx,clock tree,-0.207,,,,,
+2026-12-20-top-route (clock pins in the middle; divider at the root),fhrx,route,0.061,0.000,0.011,0,0,11128
+2026-12-20-top-route (test clock muxes rehung),fhrx,route,0.054,0.000,0.011,0,0,11264
+2026-12-20-port-route2,fhrx_port,route,0.107,0.000,0.012,0,0,3994
+2026-12-20-top-route (skew schedule; scan by clock gate),fhrx,route,0.046,0.000,0.011,0,0,10924
+2026-12-20-flat (both levels; shift FF hold at two scan ports),fhrx,flat,0.046,0.000,-0.021,,,
