@@ -72,11 +72,9 @@ set_output_delay {*}$core_outside -max 450 [get_ports -filter "direction == outp
 set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" {drain_* rpt_*}]
 
 # AXI4-Lite register slave
-# cfg_clk_out carries the forwarded clock, whose own source is the port, so
-# an output delay there would compare the clock with itself and fail hold by
-# the uncertainty. The port is bounded to one cfg_clk period instead, which
-# keeps it a constrained endpoint.
-set_max_delay 2000 -to [get_ports cfg_clk_out]
+# cfg_clk_out carries the forwarded clock and has no output delay: one would
+# compare the clock with itself. As the source of its own clock the port is
+# no data endpoint, so it needs no other bound.
 set axil_outside [at_mean_arrival cfg_clk_out]
 set_input_delay {*}$axil_outside -max 1000 [get_ports -filter "direction == input" s_axil_*]
 set_input_delay {*}$axil_outside -min 0 [get_ports -filter "direction == input" s_axil_*]

@@ -70,7 +70,3 @@ set_input_delay {*}$axil_outside -min 0 $axi_inputs
 set_output_delay {*}$axil_outside -max 1000 $axi_outputs
 set_output_delay {*}$axil_outside -min 0 $axi_outputs
 
-# cfg_clk_out carries the forwarded clock, whose own source is the port, so
-# it is bounded to one scan_clk period in place of an output delay, which
-# would compare the clock with itself.
-set_max_delay 5000 -to [get_ports cfg_clk_out]

@@ -38,6 +38,14 @@ gds = "$partition.gds"
 lib = { slow = "$partition_slow.lib", typical = "$partition_typical.lib", fast = "$partition_fast.lib" }
 model = ["rtl/fhrx_port.sv"]
 
+# In shift mode each partition's rx_clk branch of scan_clk is a clock of its
+# own, with scan_clk's period and uncertainty.
+[[timing.clock]]
+name = ["scan_rx_clk*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.150]
+
 # Scan ports carry no data in the functional mode; each keeps 10% of its
 # chain's clock period outside, as the functional constraints give it.
 [[timing.port]]
