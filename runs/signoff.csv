@@ -1,16 +1,16 @@
 name,figure,value
 fhrx_port,bench_drain_res_per_cycle,2
 fhrx_port,bench_ingest_lost_res,0
-fhrx_port,cell_area_um2,3975.19
-fhrx_port,core_area_um2,6121.27
-fhrx_port,die_area_um2,6484.37
+fhrx_port,cell_area_um2,3967.8
+fhrx_port,core_area_um2,6960.78
+fhrx_port,die_area_um2,7347.45
 fhrx_port,excepted_endpoints,332
 fhrx_port,exceptions,13
-fhrx_port,hold_slack_ns,0.011306
+fhrx_port,hold_slack_ns,0.011179
 fhrx_port,max_delays_ns,12.4
 fhrx_port,period_ns,1
-fhrx_port,power_mw,5.87876
-fhrx_port,setup_slack_ns,0.080686
+fhrx_port,power_mw,5.90772
+fhrx_port,setup_slack_ns,0.111747
 fhrx_port,synth_cells,19340
 fhrx_port,timed_endpoints,29410
-fhrx_port,wire_length_um,104305
+fhrx_port,wire_length_um,103222
