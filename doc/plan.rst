@@ -1091,3 +1091,14 @@ limits. Short project scripts cover the rest:
 - hold-buffer area per group against 8% and 10%,
 - the skew schedule planned against achieved,
 - the other targets that the sign-off command does not measure.
+
+RTL freeze
+----------
+
+The RTL is frozen from the top level's first routed layout on. The layout
+runs of both levels called for no further RTL change: the placement paths that
+the plan's fences had lengthened were closed by keeping the crossbar and
+tracker logic in the spine, not by extra register stages. From the freeze on,
+CI also measures coverage (90% of lines and branches), and a change to the RTL
+comes only as an ECO, with its patch, its script on the routed database and
+its own sign-off configuration.

@@ -79,10 +79,10 @@ $(TOP_FINAL)/fhrx_%.lib: $(TOP_FINAL)/fhrx.spef flow/common/write_abstract.tcl $
 top-signoff: top-final
 	signoff run signoff/fhrx.toml -j 8 --out $(BUILD)/signoff/fhrx
 
-# A picture of the routed top, about 700 pixels across
+# A picture of the routed top, about 560 pixels across, under 300 kB
 top-route-picture: $(TOP_FINAL)/fhrx.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=runs/fhrx_route.png \
-	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 700 }' $<) \
+	  IMAGE_RESOLUTION=$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { printf "%.3f", ($$7 - $$3) / unit / 560 }' $<) \
 	  LEF_FILES="$(CELL_LEFS) $(BANK_LEF) $(PARTITION_LEF)" \
 	  openroad -no_init -exit flow/common/picture.tcl
 
