@@ -4,10 +4,11 @@ Top level sign-off, first whole run
 ``signoff run signoff/fhrx.toml -j 10 --out build/signoff/fhrx`` on the
 top's fourth layout (``runs/2026-12-20-top-route.rst``), with the
 partition's views and GDS of its second layout, started at 14:31 and was
-still running when this record was written at 16:19: DRC had
-finished 269 of the 562 windows that the run cut from the die, at
-about four and a half windows a minute, which puts its end near 17:40.
-Checks finished by then:
+still running when this record was written at 17:06, after two and a
+half hours: the checks that read the timing sessions' audits (clocks, sdc,
+constrained, exceptions), power, IR drop, levels, goals and record had not
+reported. The DRC deck ran on 562 of the die's 2,808 windows, as the
+command draws them. Checks finished by then:
 
 ::
 
@@ -28,6 +29,11 @@ Checks finished by then:
     PASS  grid         7 of 7 items passed, 2334 s
     PASS  placement    4 of 4 items passed, 2400 s
     PASS  lvs          7 of 7 items passed, 5104 s
+    FAIL  electrical   14 of 19 items passed, 7909 s
+    PASS  parasitics   3 of 3 items passed, 7913 s
+    FAIL  slack        41 of 42 items passed, 7917 s
+    PASS  corners      11 of 11 items passed, 7917 s
+    PASS  drc          3 of 3 items passed, 8990 s
 
 The timing sessions that had ended by then wrote these worst slacks (the
 least slack over each session's setup and hold reports):
@@ -41,6 +47,12 @@ least slack over each session's setup and hold reports):
    * - func, SS
      - +41.8 ps
      - +31.2 ps
+   * - func, TT
+     - +172.0 ps
+     - +19.2 ps
+   * - func, FF
+     - +233.1 ps
+     - +10.3 ps
    * - shift, SS
      - +826.2 ps
      - +28.5 ps
@@ -51,12 +63,12 @@ least slack over each session's setup and hold reports):
      - +1822.1 ps
      - -4.8 ps
 
-Two misses are already in the reports. In shift mode at FF the path from
+Two misses fail the checks slack and electrical. In shift mode at FF the path from
 ``scan_in[35]`` to the SI pin of ``u_regs.prb_count_q[0]``, the first
 register of the cfg_clk chain, misses hold by 4.8 ps; the flow's own report
 on its own extraction had +10.6 ps there, and the port budget's reference
-register differs between the two. At TT in shift mode the select input A2 of
-the core_clk test clock mux has a slew of 225 ps against 200 ps: the clock
+register differs between the two. The select input A2 of the core_clk test
+clock mux has a slew of 314 ps at SS and 225 ps at TT against 200 ps: the clock
 tree stage moved the mux from beside the pins to the middle of the die
 (225, 204 µm), and its INVx1 stayed beside the pins, about 195 µm away.
 Both stand in signoff/pending, with the record of the top's figures, which

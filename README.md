@@ -31,14 +31,15 @@ named in each row, and from the run records in runs/. Figures at SS include
 
 The partition `fhrx_port` is signed off: SIGNOFF PASS with 27 checks on its
 second layout (runs/2026-12-20-port-signoff2.rst). The top `fhrx` is not
-signed off. Its first whole sign-off run had passed lock, design, size,
-structure, bench, coverage, equivalence, gate-level simulation, rtl,
-mutants, crossings, grid, placement and LVS when this status was written,
-with timing, DRC and the checks after them still running
-(runs/2026-12-20-top-signoff.rst). Its shift-mode timing at FF already shows
-one hold miss of 4.8 ps on a scan input. The top's timing figures below
-therefore come from the flow's own report on extracted wires and from flat
-timing, not from the sign-off command.
+signed off. Its first whole sign-off run, still running when this status was
+written, had passed lock, design, size, structure, bench, coverage,
+equivalence, gate-level simulation, rtl, mutants, crossings, grid,
+placement, LVS, parasitics, corners and DRC, and failed slack (one
+shift-mode hold path at FF, -4.8 ps) and electrical (the slew at the
+core_clk test mux's select input, 314 ps against 200 ps); clocks, sdc,
+constrained, exceptions, power, IR drop, levels, goals and record had not
+reported (runs/2026-12-20-top-signoff.rst). Its functional timing at SS is
++41.8 ps of setup and +31.2 ps of hold.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
@@ -47,7 +48,7 @@ timing, not from the sign-off command.
 | Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,848.0 / +11.2 ps | runs/2026-12-20-port-signoff2.rst |
 | Top setup WNS, func, SS / FF | 0 or more | +45.5 / +235.0 ps, TNS 0 | `make top-route-report` |
 | Top hold WNS, func, SS / FF | 0 or more | +31.9 / +10.9 ps, TNS 0 | `make top-route-report` |
-| Top setup / hold WNS, shift, SS / FF | 0 or more | +810.6 / +10.6 ps; the sign-off's report: hold -4.8 ps at FF (open) | `make top-route-report`, top sign-off |
+| Top setup / hold WNS, shift, SS / FF | 0 or more | +810.6 / +10.6 ps; the sign-off: hold -4.8 ps at FF, 1 endpoint (open) | `make top-route-report`, top sign-off |
 | Flat timing, func, SS and FF | 0 or more | met: setup +45.5 / +251.3 ps, hold +31.3 / +10.3 ps | `make flat-timing` |
 | Flat timing, shift, SS and FF | 0 or more | SS met; FF hold -20.8 ps at two scan-port paths (open) | `make flat-timing` |
 | core_clk insertion through the hierarchy | at most 595 ps | 570.4 ps | `make flat-timing` |
@@ -86,8 +87,14 @@ FF, whose port budget in a flat netlist counts from the mean arrival over
 both levels' registers, about 200 ps earlier than over the top's own; the
 first of them, from `scan_in[35]`, misses hold by 4.8 ps at FF in the top's
 own sign-off too, where the flow's report had +10.6 ps; the balance of cfg_clk and
-core_clk at the top's registers (161 ps against the plan's 50 ps); and the
-total placed cell count.
+core_clk at the top's registers (161 ps against the plan's 50 ps); the slew
+at the core_clk test mux's select input, which the clock tree stage moved
+195 µm from its inverter; and the total placed cell count. Of the mutants
+that survive the bench, two need a FIFO entry read a full rx_clk cycle after
+its write, which no traffic within the specification produced, two showed no
+difference at any use in probes of every run and are argued equivalent at
+the ports, and one (the flow stage's byte count during a stall,
+rtl/port_flow.sv line 341) is reached by no run yet.
 
 ## Building
 
