@@ -76,7 +76,7 @@ reported (runs/2026-12-20-top-signoff.rst). Its functional timing at SS is
 | Line and branch coverage | 90% | 98.3% and 96.1% | runs/2026-12-20-port-signoff2.rst |
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 
-Open, each in signoff/pending or tb/pending with its figure: the SRAM clock offsets,
+Open, each in signoff/pending with its figure: the SRAM clock offsets,
 which routing moved up to 30.5 ps past their plan because the schedule is
 tuned on placement estimates; the core_clk skew across the hierarchy, whose
 cause is the partition's timing view: its latest register is one of the F2
