@@ -9,7 +9,7 @@ TOP_FINAL := $(TOP)/final
 TOP_ROUTE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 LAYOUT_CTS_ARGS="$(LAYOUT_TOP_CTS_ARGS)" \
-  POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK) \
+  POST_DETAIL_ROUTE_TCL=$(LAYOUT_TOP_ROUTE_HOOK) \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
   PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) PARTITION_GDS=$(PARTITION_GDS)
 
@@ -18,7 +18,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP)/cts.inputs: $(TOP_RESULTS)/3_place.odb FORCE
 	@$(HASH_INPUTS) $@ $< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
-	  flow/fhrx/pre_cts.tcl flow/fhrx/post_cts.tcl flow/fhrx/pre_final_report.tcl flow/common/clock_rc.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv \
+	  flow/fhrx/pre_cts.tcl flow/fhrx/post_cts.tcl flow/fhrx/partition_clock.tcl flow/fhrx/pre_final_report.tcl flow/common/clock_rc.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv \
 	  "CTS=$(LAYOUT_TOP_CTS_ARGS)" "DONT_USE=$(ROUTE_DONT_USE)" LAYOUT=$(LAYOUT_VERSION)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.inputs
@@ -34,7 +34,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	@$(HASH_INPUTS) $@ $< $(LAYOUT_ROUTE_HOOK) LAYOUT=$(LAYOUT_VERSION)
+	@$(HASH_INPUTS) $@ $< $(LAYOUT_TOP_ROUTE_HOOK) $(LAYOUT_ROUTE_HOOK) \
+	  flow/fhrx/sram_clock_eco.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv $(TOP_SDC) LAYOUT=$(LAYOUT_VERSION)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

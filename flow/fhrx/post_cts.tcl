@@ -29,6 +29,26 @@ while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
   set old_net $next_net
 }
 
+# Select inverters of the test clock muxes
+# The tree builder moves a mux that roots a tree, but not the inverter that
+# drives the mux's select input. In the top's first whole sign-off run the
+# core_clk mux stood about 195 um from its INVx1, whose wire then had a slew
+# of 314 ps at SS against 200. The inverter's input is held in each mode, so
+# the flow's repair sees no transition there. Each inverter goes beside its
+# mux, and the legalization at the end of this hook places it.
+foreach mux [$block getInsts] {
+  if {![regexp {^(u_clocks\..*clock_mux)\.u_mux$} [$mux getName] -> wrapper]} {
+    continue
+  }
+  set inverter [$block findInst $wrapper.u_sel_inv]
+  if {$inverter eq "NULL"} {
+    error "post_cts: $wrapper has no select inverter"
+  }
+  lassign [$mux getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+}
+
 # The divider and the cfg_clk mux stand near the cfg_clk registers, far
 # from the root, so the new wires get repeaters.
 repair_clock_nets
@@ -48,6 +68,8 @@ estimate_parasitics -placement
 
 # Skew schedule, built on the tree and recorded planned against achieved
 source flow/common/skew_schedule.tcl
+source flow/fhrx/partition_clock.tcl
+delay_partition_clocks
 apply_skew_schedule fhrx
 report_skew_schedule fhrx $::env(REPORTS_DIR)/skew_schedule.csv
 estimate_parasitics -placement
