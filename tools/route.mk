@@ -10,6 +10,9 @@ LAYOUT_CTS_ARGS := -max_skew 50 -max_slew 60
 # detailed routing as its POST_DETAIL_ROUTE_TCL hook
 LAYOUT_ROUTE_HOOK := tools/route_repair.tcl
 
+# The top's hook adds a hold reserve at its ports to the same repair
+LAYOUT_TOP_ROUTE_HOOK := tools/top_route_repair.tcl
+
 # At the top the cfg_clk tree is not delayed behind core_clk's to spare hold
 # cells on the 2:1 paths: the divider, clocked from the root of core_clk,
 # balances the two instead.
