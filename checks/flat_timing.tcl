@@ -161,24 +161,45 @@ if {[dict get $counts {partially unannotated}]} {
 }
 
 # Unconstrained endpoints
+# An output port that is the source of a generated clock (cfg_clk_out,
+# which forwards the register clock) carries that clock and no data. The
+# tool lists it as unconstrained, while sign-off finds no data path that
+# ends there; it is named in a note and not counted.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_full_name $source] [get_name $clock]
+  }
+}
 with_output_to_variable setup_check {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 set listed {}
+set sources {}
 foreach line [split $setup_check \n] {
   if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
     set unconstrained $count
   } elseif {[regexp {^  (\S+)$} $line -> endpoint]} {
-    lappend listed $endpoint
+    set port [get_ports -quiet $endpoint]
+    if {[llength $port] && [dict exists $clock_sources $endpoint]
+        && [get_property $port direction] eq "output"} {
+      lappend sources $endpoint
+    } else {
+      lappend listed $endpoint
+    }
   } elseif {[regexp {^\[(WARNING|INFO) } $line]} {
     say "note: $line"
   } elseif {[string trim $line] ne ""} {
     fail "constraint check line not understood: $line"
   }
 }
-say [format "%-22s %d" "unconstrained endpoints" $unconstrained]
-if {$unconstrained != [llength $listed]} {
-  fail "the constraint check counts $unconstrained unconstrained endpoints and lists [llength $listed]"
+foreach endpoint $sources {
+  say "note: $endpoint is the source of generated clock [dict get $clock_sources $endpoint], not counted as an unconstrained endpoint"
 }
+if {$unconstrained != [llength $listed] + [llength $sources]} {
+  fail "the constraint check counts $unconstrained unconstrained endpoints and lists [expr {[llength $listed] + [llength $sources]}]"
+}
+set unconstrained [llength $listed]
+say [format "%-22s %d" "unconstrained endpoints" $unconstrained]
 if {$unconstrained} {
   fail "$unconstrained unconstrained endpoints"
   foreach endpoint [lrange $listed 0 [expr {$path_count - 1}]] {

@@ -39,9 +39,45 @@ foreach query $::empty_queries {
   fail "$::env(SDC_FILE): $query matches nothing"
 }
 
-# Unconstrained endpoints, unclocked registers, loops and clock conflicts
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks]} {
+# Unclocked registers, loops and clock conflicts
+if {![check_setup -verbose -no_clock -loops -multiple_clock -generated_clocks]} {
   fail "$::env(SDC_FILE): check_setup reports the problems above"
+}
+
+# Unconstrained endpoints
+# An output port that is the source of a generated clock (cfg_clk_out,
+# which forwards the register clock) carries that clock and no data. The
+# tool lists it as unconstrained, while sign-off finds no data path that
+# ends there; it is named in a note and not counted.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_full_name $source] [get_name $clock]
+  }
+}
+with_output_to_variable setup_check {check_setup -verbose -unconstrained_endpoints}
+set counted 0
+set listed {}
+foreach line [split $setup_check \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set counted $count
+  } elseif {[regexp {^  (\S+)$} $line -> endpoint]} {
+    set port [get_ports -quiet $endpoint]
+    if {[llength $port] && [dict exists $clock_sources $endpoint]
+        && [get_property $port direction] eq "output"} {
+      puts "note: $endpoint is the source of generated clock [dict get $clock_sources $endpoint], not counted as an unconstrained endpoint"
+    } else {
+      lappend listed $endpoint
+    }
+  } elseif {[string trim $line] ne ""} {
+    fail "$::env(SDC_FILE): check_setup line not understood: $line"
+  }
+}
+if {$counted < [llength $listed]} {
+  fail "$::env(SDC_FILE): check_setup counts $counted unconstrained endpoints and lists more"
+}
+if {[llength $listed]} {
+  fail "$::env(SDC_FILE): [llength $listed] unconstrained endpoints, [lindex $listed 0] among them"
 }
 
 # Standard cell legality

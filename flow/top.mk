@@ -107,6 +107,16 @@ top-check-cases: $(TOP_RESULTS)/3_place.odb
 	    echo "pass: the floorplan check rejects $$case"; \
 	  fi; \
 	done
+	@for case in tests/cases/fhrx_top_*.sdc; do \
+	  log=$(TOP)/$$(basename $$case .sdc).log; \
+	  if $(TOP_CHECK) SDC_FILE=$$case $(TOP_LAYOUT) flow/check_flow.tcl >$$log 2>&1; then \
+	    echo "FAIL: the flow check passed $$case"; exit 1; \
+	  elif ! grep -q "unconstrained endpoints, drain_valid among them" $$log; then \
+	    echo "FAIL: the flow check failed $$case for another reason, see $$log"; exit 1; \
+	  else \
+	    echo "pass: the flow check rejects $$case"; \
+	  fi; \
+	done
 
 # Size, slack by clock at the slow corner, and congestion of a trial route
 top-report: $(TOP_RESULTS)/3_place.odb
