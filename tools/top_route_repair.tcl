@@ -1,7 +1,7 @@
 # Repair on extracted wires after detailed routing at the top, run by the
 # flow scripts as their POST_DETAIL_ROUTE_TCL hook: the SRAM clock pins
 # retuned on the routed database, then the partition's repair, with a hold
-# reserve at the ports
+# reserve at the ports, and last the port buffers that repair took out
 
 # SRAM clock ECO
 set_propagated_clock [all_clocks]
@@ -49,3 +49,7 @@ proc set_output_delay {args} {
 }
 
 source tools/route_repair.tcl
+
+# Port buffers, after the last repair
+source flow/fhrx/port_buffers.tcl
+mend_port_buffers
