@@ -19,3 +19,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-20-port-route2,fhrx_port,route,0.107,0.000,0.012,0,0,3994
 2026-12-20-top-route (skew schedule; scan by clock gate),fhrx,route,0.046,0.000,0.011,0,0,10924
 2026-12-20-flat (both levels; shift FF hold at two scan ports),fhrx,flat,0.046,0.000,-0.021,,,
+2026-12-20-top-route-eco (partition clock pins delayed; SRAM clock ECO),fhrx,route,0.046,0.000,0.010,1,0,10832
+2026-12-20-flat (seventh top run; both levels),fhrx,flat,0.034,0.000,0.010,,,
