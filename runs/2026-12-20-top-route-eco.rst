@@ -6,8 +6,9 @@ that its sign-off run and our own checks showed: the slew at the core_clk
 test mux's select input, one shift-mode hold path at FF, the SRAM clock
 offsets after routing, and the core_clk skew across both levels. The runs
 recorded here mend all four in the flow and carry the top from synthesis to
-GDS again (``make top-final``, eight threads, about seven minutes). The
-seventh run, of commit c8c0c62, is the layout of the second whole sign-off
+GDS again (``make top-final``, eight to twelve threads, about seven
+minutes). The seventh run, of commit c8c0c62, with two port buffers mended
+after routing (commit 95ed02d), is the layout of the second whole sign-off
 run (``runs/2026-12-20-top-signoff2.rst``). The top was synthesized again
 on the way, from the same RTL, and came out at 46,068 cells against 46,235.
 
@@ -52,6 +53,17 @@ sign-off. While the repair after routing reads the constraints, each
 minimum port delay that counts from a reference register moves by 15 ps
 against hold (``tools/top_route_repair.tcl``). The constraints that
 sign-off reads are unchanged.
+
+A first sign-off run on the seventh layout failed electrical on two
+ports, ``s_axil_bready`` and ``s_axil_rready``, which met their AND gates
+with no buffer between. Timing-driven placement had taken out the buffers
+that port buffering put there. Putting them back after the clock tree did
+not hold: the repair after it removed them again, and with them kept from
+repair the run moved the clock slews at the divider to 125 ps at SS by the
+flow's extraction. The buffers now go in after the last repair, beside
+their pins, with an incremental route of the touched nets
+(``flow/fhrx/port_buffers.tcl``). Everything before that step is the
+seventh run unchanged, and the figures below hold for both.
 
 Results
 -------
