@@ -6,7 +6,7 @@ the top's seventh layout with its port buffers mended (commit 95ed02d,
 ``runs/2026-12-20-top-route-eco.rst``), with the partition's views and GDS of
 its second layout, whose own whole run passed
 (``runs/2026-12-20-port-signoff2.rst``). The run started at 20:27.
-When this record was written at 23:30 it was still running: the audits of
+When this record was written at 23:26 it was still running: the audits of
 the timing sessions (clocks, sdc, constrained, exceptions), IR drop,
 routing, macros, levels, goals and record had not reported. No check had
 failed. The checks finished by then:
