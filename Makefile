@@ -21,6 +21,7 @@ help:
 -include checks/offsets.mk
 -include checks/area.mk
 -include checks/flat.mk
+-include checks/mutant_proof.mk
 # continuous integration and sign-off targets
 -include signoff/signoff.mk
 

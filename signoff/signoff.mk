@@ -29,6 +29,7 @@ ci-early:
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-fhrx_port ci-function-fhrx ci-layout
+	$(MAKE) --no-print-directory mutant-proof
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the sign-off runs one after the
@@ -38,7 +39,7 @@ ci:
 OWN_CHECKS := port-scan-sim top-scan-sim four-state \
   offsets-fhrx_port offsets-fhrx offsets-case \
   area-fhrx_port area-fhrx area-case \
-  flat-timing flat-case
+  flat-timing flat-case mutant-proof
 
 signoff:
 	$(MAKE) --no-print-directory port-final port-views
