@@ -21,3 +21,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-20-flat (both levels; shift FF hold at two scan ports),fhrx,flat,0.046,0.000,-0.021,,,
 2026-12-20-top-route-eco (partition clock pins delayed; SRAM clock ECO),fhrx,route,0.046,0.000,0.010,1,0,10832
 2026-12-20-flat (seventh top run; both levels),fhrx,flat,0.034,0.000,0.010,,,
+2026-12-21-cfg-balance-trials (1: divider at the cfg_clk registers; hand-built tree),fhrx,clock tree,0.068,0.000,0.010,,,
+2026-12-21-cfg-balance-trials (2: divider at the cfg_clk registers; tree builder on cfg_clk alone),fhrx,clock tree,0.046,0.000,0.010,,,
+2026-12-21-cfg-balance-trials (3: divider loop beside the core_clk mux),fhrx,clock tree,-2.269,-440.619,-0.944,,,
