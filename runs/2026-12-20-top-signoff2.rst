@@ -66,3 +66,8 @@ A first run on the seventh layout before its port buffers were mended
 (``--out build/signoff/fhrx_r7``, stopped after its timing checks) failed
 electrical on ``s_axil_bready`` and ``s_axil_rready``, which met logic with
 no buffer between. That is what the port buffer step mends.
+
+The run was stopped at landing, before IR drop, routing, macros, the audits
+of the timing sessions, levels, goals and record had reported. The third
+whole run on the same layout and views (``runs/2026-12-21-top-signoff3.rst``)
+covers them.
