@@ -7,7 +7,10 @@ TOP_RESULTS := $(TOP)/results/asap7/fhrx/base
 TOP_CONFIG := flow/fhrx/config.mk
 TOP_SDC := constraints/fhrx_func.sdc constraints/fhrx_shift.sdc constraints/fhrx_electrical.sdc
 TOP_DEF := $(TOP)/fhrx_placed.def
-TOP_THREADS := 8
+# Layout steps give the same result again only at the same thread count:
+# synthesis runs on 8 threads, placement, the clock tree and routing on 12.
+TOP_SYNTH_THREADS := 8
+TOP_THREADS := 12
 
 # The partition is hardened apart, so the top reads only its declaration
 TOP_RTL := $(filter-out rtl/port_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx.json"))["files"]))'))
@@ -43,7 +46,7 @@ $(TOP)/synth.inputs: FORCE
 
 $(TOP)/synth/fhrx.v: export SYNTH_BLACKBOXES := fhrx_port
 $(TOP)/synth/fhrx.v: SLOW_LIBS += $(BANK_LIB)
-$(TOP)/synth/fhrx.v: FLOW_THREADS := $(TOP_THREADS)
+$(TOP)/synth/fhrx.v: FLOW_THREADS := $(TOP_SYNTH_THREADS)
 $(TOP)/synth/fhrx.v: $(TOP)/synth.inputs
 	$(call synthesize,fhrx,$(TOP_RTL),constraints/fhrx_func.sdc,core_rst_n cfg_rst_n,$@,$(TOP)/synth)
 

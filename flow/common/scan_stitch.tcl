@@ -116,30 +116,108 @@ dict for {domain chain_ports} $chains_of_domain {
     utl::error FLW 802 "No scan registers on $domain."
   }
 
-  # Scheduled registers stay together at the end of the domain's last chain
+  # Scheduled registers stay together near the end of the domain's last
+  # chain. With SCAN_PLAIN_TAIL set, each pattern of SCAN_OWN_SEGMENTS gets
+  # a segment of its own, so that a link joins two registers of different
+  # clock offsets only at a segment's end, and that many plain registers,
+  # the nearest to the last scheduled one, close the chain: a scan port
+  # then never meets a scheduled register, whose offset clock would count
+  # against the port registers' skew.
+  set tail_count [expr {[info exists ::env(SCAN_PLAIN_TAIL)] ? $::env(SCAN_PLAIN_TAIL) : 0}]
   set plain {}
   set scheduled {}
+  set segments [lrepeat [llength $scheduled_patterns] {}]
   foreach inst [dict get $members $domain] {
-    set own 0
+    set own -1
+    set index 0
     foreach pattern $scheduled_patterns {
-      if {[string match $pattern [scan_plain_name $inst]]} {
-        set own 1
+      if {$own < 0 && [string match $pattern [scan_plain_name $inst]]} {
+        set own $index
       }
+      incr index
     }
-    if {$own} {
+    if {$own >= 0} {
       lappend scheduled $inst
+      lset segments $own [concat [lindex $segments $own] [list $inst]]
     } else {
       lappend plain $inst
     }
   }
-  set order [concat [scan_order $plain $core] [scan_order $scheduled $core]]
+  if {$tail_count > 0 && [llength $scheduled]} {
+    set scheduled_order {}
+    foreach segment $segments {
+      if {[llength $segment]} {
+        lappend scheduled_order {*}[scan_order $segment $core]
+      }
+    }
+    set plain_order [scan_order $plain $core]
+    if {[llength $plain_order] <= $tail_count} {
+      utl::error FLW 803 "$domain has too few plain registers for a tail of $tail_count."
+    }
+    lassign [[lindex $scheduled_order end] getLocation] last_x last_y
+    set by_distance {}
+    set position 0
+    foreach cell $plain_order {
+      lassign [$cell getLocation] x y
+      lappend by_distance [list [expr {abs($x - $last_x) + abs($y - $last_y)}] $position]
+      incr position
+    }
+    set tail_positions [lmap item [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$tail_count - 1}]] { lindex $item 1 }]
+    set head {}
+    set position 0
+    foreach cell $plain_order {
+      if {$position ni $tail_positions} {
+        lappend head $cell
+      }
+      incr position
+    }
+    # The tail runs from the register nearest the last scheduled one outward
+    set tail [lmap position $tail_positions { lindex $plain_order $position }]
+    set order [concat $head $scheduled_order $tail]
+  } else {
+    set order [concat [scan_order $plain $core] [scan_order $scheduled $core]]
+  }
+  set is_scheduled {}
+  foreach inst $scheduled {
+    dict set is_scheduled [$inst getName] 1
+  }
 
   # Equal shares, in order
   set count [llength $chain_ports]
   set total [llength $order]
+  # With a plain tail, a boundary between two shares moves to the nearest
+  # place with plain registers on both sides of it, so that no chain starts
+  # or ends on a scheduled register.
+  proc plain_at {order position is_scheduled} {
+    expr {![dict exists $is_scheduled [[lindex $order $position] getName]]}
+  }
+  set bounds [list 0]
+  for {set chain 1} {$chain < $count} {incr chain} {
+    set bound [expr {$chain * $total / $count}]
+    if {$tail_count > 0} {
+      set found -1
+      for {set step 0} {$found < 0 && $step < $total} {incr step} {
+        foreach candidate [list [expr {$bound + $step}] [expr {$bound - $step}]] {
+          if {$found < 0 && $candidate > [lindex $bounds end] && $candidate < $total
+              && [plain_at $order [expr {$candidate - 1}] $is_scheduled] && [plain_at $order $candidate $is_scheduled]} {
+            set found $candidate
+          }
+        }
+      }
+      if {$found < 0} {
+        utl::error FLW 805 "No place between plain registers for the start of scan chain [lindex $chain_ports $chain]."
+      }
+      set bound $found
+    }
+    lappend bounds $bound
+  }
+  lappend bounds $total
   for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
+    set first [lindex $bounds $chain]
+    set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
+    if {$last < $first} {
+      utl::error FLW 804 "Scan chain [lindex $chain_ports $chain] on $domain got no registers."
+    }
     set cells [lrange $order $first $last]
     set index [lindex $chain_ports $chain]
 

@@ -380,6 +380,20 @@ dict for {index chain} [scan_trace_chains $block] {
   if {$mixed} {
     fail "chain $index on $domain holds $mixed registers of another clock"
   }
+  # A register next to a scan port counts as a port register in the
+  # functional mode, so a chain neither starts nor ends on a register with
+  # a scheduled clock offset.
+  foreach {place cell} [list first [lindex $cells 0] last [lindex $cells end]] {
+    if {$cell eq ""} {
+      continue
+    }
+    foreach pattern [dict get $settings SCAN_OWN_SEGMENTS] {
+      if {[string match $pattern [scan_plain_name $cell]]} {
+        fail "chain $index has the scheduled register [scan_plain_name $cell] $place"
+        break
+      }
+    }
+  }
   puts "Chain $index on $domain: [llength $cells] registers"
 }
 if {$top_chains != [dict size $domain_of_chain]} {

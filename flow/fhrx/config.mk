@@ -60,11 +60,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 # Every register's clock runs through one of the test clock muxes, which
 # name its domain, because cfg_clk comes from core_clk and the clock ports
 # alone can't tell the two apart. The registers with a scheduled clock
-# offset (tracker bitmap, bank arbiters and write registers) form their own
-# segment at the end of the last core_clk chain.
+# offset (tracker bitmap, bank arbiters and write registers) form segments
+# of their own, one for each pattern, near the end of the last core_clk
+# chain, and the four plain registers nearest to the last of them close the
+# chain, so that no scan port meets a register with a scheduled clock.
 export SCAN_CLOCK_ROOTS = u_clocks.u_core_clock_mux.* core_clk u_clocks.u_cfg_clock_mux.* cfg_clk
 export SCAN_CHAINS = core_clk {32 33 34} cfg_clk {35}
 export SCAN_OWN_SEGMENTS = u_tracker.g_slot*.row_q* u_xbar.g_bank* u_xbar.bank_*
+export SCAN_PLAIN_TAIL = 4
 # The crossbar's lane entries and the tracker's bitmap rows sit behind clock
 # gates, whose branches of the tree differ by up to 55 ps at FF. Their
 # registers follow each other in the chains.

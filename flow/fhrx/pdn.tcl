@@ -14,13 +14,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Mesh over the logic
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.50
+# The M5 straps stand 5.4 um apart. The rows in the channels between the
+# banks of a pair begin 2 um from a bank, where a strap that falls into the
+# bank's halo is cut; at a 10.8 um pitch their rails then ran up to 10.4 um
+# to the next strap from one end only, and the cells there, clock buffers
+# among them, saw the grid's worst static drop (about 11.5 mV of 12.3).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.504
 
 # Upper straps over the whole block
+# M8 and M9 carry no signals, and every M9 strap is a supply pin. At a
+# 43.2 um pitch the current ran up to 21.6 um along the M8 and M7 straps
+# (0.4 ohm a square) to the logic between the pins, a few millivolts across
+# the die; at 10.8 um each of those runs is a quarter as long and carries
+# a quarter of the current.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 8.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 8.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
