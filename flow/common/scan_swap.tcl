@@ -19,6 +19,21 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  # Registers that SCAN_KEEP_PLAIN names stay plain too, such as a clock
+  # divider, whose output is a clock net: a scan link on it would put the
+  # next register's scan input on that clock net.
+  set plain_pattern 0
+  if {[info exists ::env(SCAN_KEEP_PLAIN)]} {
+    foreach pattern $::env(SCAN_KEEP_PLAIN) {
+      if {[string match $pattern [scan_plain_name $inst]]} {
+        set plain_pattern 1
+      }
+    }
+  }
+  if {$plain_pattern} {
+    incr kept
+    continue
+  }
 
   # Rebuild the register under its own name on the scan master
   $inst rename "${name}.plain"
@@ -34,4 +49,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flip-flops to scan masters, $kept synchronizer stages kept plain"
+puts "Scan swap: $swapped flip-flops to scan masters, $kept synchronizer stages and listed registers kept plain"

@@ -68,6 +68,12 @@ export SCAN_CLOCK_ROOTS = u_clocks.u_core_clock_mux.* core_clk u_clocks.u_cfg_cl
 export SCAN_CHAINS = core_clk {32 33 34} cfg_clk {35}
 export SCAN_OWN_SEGMENTS = u_tracker.g_slot*.row_q* u_xbar.g_bank* u_xbar.bank_*
 export SCAN_PLAIN_TAIL = 4
+# The cfg_clk divider stays a plain register. Its output is the divided
+# clock, and it is clocked from the core_clk root, about 300 ps before the
+# registers, so a scan link behind it was a hold path of -259 ps on a clock
+# net that the repair leaves alone. In shift mode the cfg_clk mux takes
+# scan_clk and the divider drives nothing that is tested.
+export SCAN_KEEP_PLAIN = u_clocks.divider_q*
 # The crossbar's lane entries and the tracker's bitmap rows sit behind clock
 # gates, whose branches of the tree differ by up to 55 ps at FF. Their
 # registers follow each other in the chains.
