@@ -795,7 +795,11 @@ so with pins on M4 and M6 half the edge stays free. The top's west edge carries
 Partitions route their signals and their supply grid on M1 to M6. The top routes
 signals on M1 to M7 and adds supply straps on M7 to M9. The supply enters from
 the chip's bump array over the block, and the bump sites are the sources of the
-IR drop analysis. The partition's grid is reached from the top's M7 straps, and
+IR drop analysis. At the top the M9 straps are the supply pins, one pair every
+10.8 µm, over M8 straps at the same pitch, and the M5 straps stand 5.4 µm
+apart, so that a rail in the channels between the banks of a pair, where
+the strap nearest a bank falls in its halo and is cut, runs at most about
+5.4 µm to a strap. The partition's grid is reached from the top's M7 straps, and
 the banks' M4 supply rails from M5 and M6 straps over the banks.
 
 Power, IR drop and Vt
@@ -1001,8 +1005,12 @@ Scan
 Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement. A chain never mixes clock domains, does not end on a
 synchronizer's first stage, and keeps scheduled flops in separate segments.
-The reset synchronizers' two asynchronously cleared stages are not scan flops
-and stay off the chains.
+At the top, each group of scheduled flops has a segment of its own, and no
+chain starts or ends on a scheduled flop, because a flop beside a scan port
+counts as a port register in the functional mode. The reset synchronizers'
+two asynchronously cleared stages are not scan flops and stay off the
+chains, and neither is the ``cfg_clk`` divider, whose output is a clock
+net; in shift mode the ``cfg_clk`` mux takes ``scan_clk`` instead.
 
 .. list-table::
    :header-rows: 1
