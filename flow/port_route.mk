@@ -9,7 +9,7 @@ PORT_ROUTE_CONFIG := flow/fhrx_port/config_route.mk
 PORT_FINAL := $(PORT)/final
 
 # The same flow scripts as for placement, on the later stages' configuration
-PORT_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PORT_ROUTE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PORT_ROUTE_CONFIG) WORK_HOME=$(PORT) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) SKIP_REPORT_METRICS=1 LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK)
