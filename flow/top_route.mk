@@ -5,6 +5,7 @@
 
 TOP_ROUTE_CONFIG := flow/fhrx/config_route.mk
 TOP_FINAL := $(TOP)/final
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS)) $(BANK_LIB) $(PARTITION_FAST_LIB)
 
 TOP_ROUTE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP) NUM_CORES=$(TOP_THREADS) \
@@ -40,14 +41,30 @@ $(TOP)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
 $(TOP_RESULTS)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF and GDS with the partitions' layout merged in
+# Final database, DEF and GDS with the partitions' layout merged in. Between
+# the flow's fill step and its final report, an ECO on the routed database
+# speeds up the hold buffers on the sym_* input paths that flat timing finds
+# short (flow/fhrx/input_hold_eco.tcl); it changes masters only, not wires.
 top-final: $(TOP_FINAL)/fhrx.def $(TOP_FINAL)/fhrx.gds
 
+INPUT_HOLD_ECO_ENDPOINTS := u_sym.*/D
+INPUT_HOLD_ECO_SETUP_TARGET := 60
+INPUT_HOLD_ECO_HOLD_FLOOR := 25
+
 $(TOP)/final.inputs: $(TOP_RESULTS)/5_route.odb FORCE
-	@$(HASH_INPUTS) $@ $< $(PARTITION_GDS)
+	@$(HASH_INPUTS) $@ $< $(PARTITION_GDS) flow/fhrx/input_hold_eco.tcl constraints/fhrx_func.sdc $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
+	  "ECO=$(INPUT_HOLD_ECO_ENDPOINTS) $(INPUT_HOLD_ECO_SETUP_TARGET) $(INPUT_HOLD_ECO_HOLD_FLOOR)" LAYOUT=$(LAYOUT_VERSION)
 
 $(TOP_FINAL)/fhrx.def $(TOP_FINAL)/fhrx.gds &: $(TOP)/final.inputs
-	$(TOP_ROUTE_FLOW) do-finish do-gds
+	$(TOP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc
+	SLOW_LIBS="$(SLOW_LIBS) $(BANK_LIB) $(PARTITION_LIB)" FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(ASAP7_DIR) \
+	  DATABASE=$(TOP_RESULTS)/6_1_fill.odb SPEF_FILE=$(TOP)/input_hold_eco.spef SDC_FILE=constraints/fhrx_func.sdc \
+	  ENDPOINTS="$(INPUT_HOLD_ECO_ENDPOINTS)" SETUP_TARGET=$(INPUT_HOLD_ECO_SETUP_TARGET) \
+	  HOLD_FLOOR=$(INPUT_HOLD_ECO_HOLD_FLOOR) LOG_FILE=$(TOP)/input_hold_eco.txt \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(TOP_THREADS) flow/fhrx/input_hold_eco.tcl >$(TOP)/input_hold_eco.log 2>&1 \
+	  || { tail -20 $(TOP)/input_hold_eco.log; exit 1; }
+	tail -n 1 $(TOP)/input_hold_eco.txt
+	$(TOP_ROUTE_FLOW) do-6_final.sdc do-6_report elapsed do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/fhrx.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/fhrx.gds
@@ -88,7 +105,6 @@ top-route-picture: $(TOP_FINAL)/fhrx.def
 	  openroad -no_init -exit flow/common/picture.tcl
 
 # Size, Vt mix, hold buffers, clock arrival and slack on extracted wires
-TOP_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(BANK_LIB) $(PARTITION_FAST_LIB)
 
 top-route-report: $(TOP_FINAL)/fhrx.def
 	@for mode in func shift; do \
