@@ -999,6 +999,18 @@ of the 832 inputs, 832 x 3 x 0.073 = 182 µm². A late SRAM clock would need 7 t
 registers 60 ps late, the data changes 140 ps plus the clock to output after the
 macro's clock edge, well past its hold, and no buffer is needed.
 
+The symbol timing inputs (``sym_*``) have a minimum delay of 0 and go straight
+into the ``u_sym`` registers, so their paths carry hold buffers, up to about
+220 ps of them at SS. Flat timing of both levels counts their budget from the
+mean clock of every flop of both levels, about 20 ps later at SS than the mean
+of the top's own flops that the flow repairs against, and on the routed top of
+commit 12e22ec the worst of them missed setup there by 1.3 ps. An ECO on the
+routed top (``flow/fhrx/input_hold_eco.tcl``, between the flow's fill step and
+its final report) swaps the hold buffers on these paths from RVT to LVT,
+wherever a ``u_sym`` register has under 60 ps of setup slack at SS and the
+worst hold check through the buffer keeps 25 ps at FF. The swap keeps each
+cell's footprint and pins, so no wire moves.
+
 Scan
 ----
 

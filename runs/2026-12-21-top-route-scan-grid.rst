@@ -6,8 +6,11 @@ failed on two causes in the layout of commit 95ed02d: a scan chain that ended
 on a register with a scheduled clock offset, and static IR drop. The runs
 recorded here mend both in the flow and carry the top from the floorplan to
 GDS again (``make top-place top-final``, 12 threads, about 12 minutes for
-the top). The layout of commit 12e22ec is the one of the fourth whole
-sign-off run (``runs/2026-12-21-top-signoff4.rst``).
+the top). A whole sign-off run on the layout of commit 12e22ec was cut off
+by a shutdown of the machine before its end; its finished checks are in
+``runs/2026-12-21-top-signoff4.rst``. An ECO on the routed database
+(``runs/2026-12-21-top-input-eco.rst``) then changed the masters of 75 hold
+buffers, and that layout is the one of the fourth whole sign-off run.
 
 Causes and fixes
 ----------------
