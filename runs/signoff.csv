@@ -1,19 +1,19 @@
 name,figure,value
 fhrx,bench_drain_res_per_cycle,2
 fhrx,bench_ingest_lost_res,0
-fhrx,cell_area_um2,10014.8
+fhrx,cell_area_um2,9977.74
 fhrx,core_area_um2,268575
 fhrx,die_area_um2,273073
 fhrx,excepted_endpoints,100
 fhrx,exceptions,11
-fhrx,hold_slack_ns,0.009289
+fhrx,hold_slack_ns,0.009887
 fhrx,max_delays_ns,12.4
 fhrx,period_ns,1
-fhrx,power_mw,144.667
-fhrx,setup_slack_ns,0.044132
+fhrx,power_mw,97.129
+fhrx,setup_slack_ns,0.044941
 fhrx,synth_cells,46044
-fhrx,timed_endpoints,74916
-fhrx,wire_length_um,1.02019e+06
+fhrx,timed_endpoints,74913
+fhrx,wire_length_um,981112
 fhrx_port,bench_drain_res_per_cycle,2
 fhrx_port,bench_ingest_lost_res,0
 fhrx_port,cell_area_um2,3967.8

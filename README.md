@@ -23,59 +23,56 @@ Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.72 x 59.13 µm of core (119.88 x 61.29 µm die) and the top
 `fhrx` at 511.06 x 534.33 µm. The partition's figures come from its layout
 of commit f274037 and its sign-off in runs/2026-12-20-port-signoff2.rst. The
-top's come from its layout of commit 95ed02d (runs/2026-12-20-top-route-eco.rst),
-its third whole sign-off run (runs/2026-12-21-top-signoff3.rst) and our own checks
-on that layout, as each row names. Figures at SS include 5% OCV and the
-setup uncertainty.
+top's come from its layout of commit 641cc34 (runs/2026-12-21-top-route-scan-grid.rst,
+then the ECO of runs/2026-12-21-top-input-eco.rst), its fourth whole sign-off
+run (runs/2026-12-21-top-signoff4.rst) and our own checks on that layout, as
+each row names. Figures at SS include 5% OCV and the setup uncertainty.
 
 The partition `fhrx_port` is signed off: SIGNOFF PASS with 27 checks on its
-second layout (runs/2026-12-20-port-signoff2.rst). The top `fhrx` is not
-signed off. Its third whole run on the layout of commit 95ed02d
-(runs/2026-12-21-top-signoff3.rst) ended SIGNOFF FAIL: 27 checks passed,
-and clocks and ir failed on three items.
-
-- clocks, port skew at SS: 58.7 ps against 50 ps. A bank arbiter register
-  that the skew schedule clocks 60 ps late ends scan chain 34, so it drives
-  scan_out[34], which the functional constraints bound, and its clock counts
-  against the port registers' mean. The next layout must end no chain on a
-  scheduled register.
-- ir, static drop: 1.65% on VDD and 1.76% on VSS against 1.5%. The 145 mW
-  enter only at each rail's 12 pin shapes on M9, and the worst points lie
-  between them. The next layout needs more supply pins on the M9 straps, or
-  wider M8 and M9 straps.
-
-The two rows under `fhrx:ir` and the one under `fhrx:clocks` in
-signoff/pending give these figures. They were added after the run, so they
-did not count in its verdict.
+second layout (runs/2026-12-20-port-signoff2.rst). The top `fhrx` is not signed off. Its fourth whole run, on the layout of
+commit 641cc34 (runs/2026-12-21-top-signoff4.rst), ended SIGNOFF FAIL with 28
+checks passed and one failed: `levels`, which needs a whole run of the
+partition on the same GDS under `build/signoff/fhrx_port`. On the new machine
+that this run was made on, that folder held only a parasitics run of the
+partition, made for flat timing. The partition's layout is that of commit
+f274037, which its own whole run signed off. Every other check passed,
+among them the two that failed in the third run: port skew at SS is 46.5 ps
+against 50 ps, and static IR drop 0.57% on VDD and 0.59% on VSS against
+1.5%. After the run, the partition's whole run on this GDS said SIGNOFF PASS
+again, and with it beside the top a run of `levels` alone
+(`--only levels`) passed the partition's item; the record gives both. A
+whole run of the top with the partition's run beside it, as `make signoff`
+orders them, is still needed for its SIGNOFF PASS, and nothing stands in
+signoff/pending for it.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Partition setup WNS, func, SS / TT / FF | 0 or more | +111.7 / +202.2 / +248.8 ps, TNS 0 | runs/2026-12-20-port-signoff2.rst |
 | Partition hold WNS, func, SS / TT / FF | 0 or more | +31.9 / +18.6 / +11.2 ps, TNS 0 | runs/2026-12-20-port-signoff2.rst |
 | Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,848.0 / +11.2 ps | runs/2026-12-20-port-signoff2.rst |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +44.1 / +166.3 / +229.0 ps, TNS 0 | runs/2026-12-21-top-signoff3.rst |
-| Top hold WNS, func, SS / TT / FF | 0 or more | +21.9 / +19.4 / +10.4 ps, TNS 0 | runs/2026-12-21-top-signoff3.rst |
-| Top setup / hold WNS, shift, SS / FF | 0 or more | +850.2 / +9.3 ps | runs/2026-12-21-top-signoff3.rst |
-| Flat timing, func, SS / FF | 0 or more | setup +34.1 / +221.8 ps, hold +22.1 / +10.4 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +841.1 / +1,821.5 ps, hold +22.1 / +10.4 ps | `make flat-timing` |
-| core_clk insertion through the hierarchy | at most 595 ps | 572.1 ps | `make flat-timing` |
-| core_clk skew at unscheduled flops | 100 ps | 81.8 ps | `make flat-timing` |
-| cfg_clk insertion | at most 420 ps | 222.2 ps | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | 11.5 ps, 166.4 ps | `make flat-timing` |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +44.9 / +171.9 / +239.5 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
+| Top hold WNS, func, SS / TT / FF | 0 or more | +33.6 / +18.7 / +10.6 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +1,151.0 / +1,667.7 / +1,860.8 ps, hold +33.6 / +18.7 / +9.9 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
+| Flat timing, func, SS / FF | 0 or more | setup +27.2 / +228.2 ps, hold +31.9 / +10.6 ps | `make flat-timing` |
+| Flat timing, shift, SS / FF | 0 or more | setup +1,140.8 / +1,950.1 ps, hold +31.9 / +10.0 ps | `make flat-timing` |
+| core_clk insertion through the hierarchy | at most 595 ps | 561.0 ps | `make flat-timing` |
+| core_clk skew at unscheduled flops | 100 ps | 75.5 ps | `make flat-timing` |
+| cfg_clk insertion | at most 420 ps | 265.8 ps | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 11.5 ps, 166.8 ps | `make flat-timing` |
 | Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +48.2 to +51.5 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -86.0 to -73.0 ps | `make offsets-fhrx` |
-| Scheduled offsets, bank arbiter (+60 ps), tracker bitmap (-40 ps) | within 15 ps | +49.1 to +72.8 ps, -52.1 to -39.2 ps | `make offsets-fhrx` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.55% / 5.75% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.7% / 1.2% | `make area-fhrx_port`, `area-fhrx` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -86.3 to -75.0 ps | `make offsets-fhrx` |
+| Scheduled offsets, bank arbiter (+60 ps), tracker bitmap (-40 ps) | within 15 ps | +52.6 to +68.2 ps, -50.9 to -37.5 ps | `make offsets-fhrx` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.55% / 5.73% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.7% / 1.1% | `make area-fhrx_port`, `area-fhrx` |
 | Partition utilization | 58% | 57.4% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
-| Static IR drop, partition / top | 0.5% / 1.5% | 0.10% / 1.65% VDD, 1.76% VSS (open) | sign-off runs |
-| DRC and LVS, partition / top | clean | clean / DRC and LVS checks passed | sign-off runs |
-| Port register skew at the top, SS | within 50 ps of the mean | 58.7 ps, one register (open) | runs/2026-12-21-top-signoff3.rst |
-| Placed cells, both levels | about 202,000 | 268,870 without taps (open) | runs/2026-12-20-top-route-eco.rst |
+| Static IR drop, partition / top | 0.5% / 1.5% | 0.10% / 0.57% VDD, 0.59% VSS | sign-off runs |
+| DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off runs |
+| Port register skew at the top, SS | within 50 ps of the mean | 46.5 ps at u_sym.frame_scaled_q[10] | runs/2026-12-21-top-signoff4.rst |
+| Placed cells, both levels | about 202,000 | 268,021 without taps (open) | runs/2026-12-21-top-route-scan-grid.rst |
 | Partition cells at synthesis | planned 23,000, at most 69,000 | 19,340 (FLOW_ENTRIES = 16) | sign-off |
-| Top's own cells at synthesis | planned 36,000, at most 54,000 | 46,044 | sign-off |
-| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 158 ps later (open) | `make top-route-report` |
+| Top's own cells at synthesis | planned 36,000, at most 54,000 | 45,455 without buffers and ties (46,044 in all) | sign-off |
+| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 132 ps later (open) | runs/2026-12-21-top-route-scan-grid.rst |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
 | REs lost at ingest (workload run) | 0 | 0 | bench, `+test=workload` |
 | Drain request to first RE | at most 7 cycles | 7 | bench, every run |
@@ -87,10 +84,15 @@ did not count in its verdict.
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 | No control output unknown after reset | none | 0 of 15 over 4,000 cycles | `make four-state` |
 
+The rows of our own checks (`make ...`) were run on the layout of commit
+641cc34, flat timing with the netlist and parasitics of the top's fourth
+whole run and of a parasitics run of the partition (`--only parasitics`).
+
 Open, each in signoff/pending with its figure: the total placed cell count;
-the balance of cfg_clk and core_clk at the top's registers (158 ps against the
-plan's 50 ps), whose purpose, few hold cells on the 2:1 paths, is met with
-13.6 µm² of them, and which three trials at the clock tree did not improve
+the balance of cfg_clk and core_clk at the top's registers (132 ps at SS in
+the flow's report, 124.8 ps in flat timing, against the plan's 50 ps), whose
+purpose, few hold cells on the 2:1 paths, is met with 11.8 µm² of them, and
+which three trials at the clock tree did not improve
 (runs/2026-12-21-cfg-balance-trials.rst); and three mutants that survive the
 bench. Two of them need a FIFO entry read a full rx_clk cycle after its
 write, which no traffic within the specification produced, and one (the flow
@@ -103,9 +105,6 @@ equivalent by `make mutant-proof` at their modules' outputs. For 94,
 rec_slot is compared only while rec_valid is asserted, because the flow
 stage uses the slot only in a valid header record, as read from
 rtl/port_flow.sv.
-
-The top's port skew and static IR drop (rows under `fhrx:clocks` and
-`fhrx:ir`) keep it from SIGNOFF PASS, and a new layout is needed for both.
 
 ## Building
 
@@ -120,7 +119,8 @@ runs the sign-off command on each level, and then our own checks: scan shift
 through every chain of both levels, the four-state check, scheduled offsets,
 hold-buffer area by group, SLVT share, utilization and channel widths, and
 flat timing, each with its damaged-input case. On this machine the layout
-takes about 20 minutes and the two sign-off runs about five hours.
+of both levels took under ten minutes from an empty build folder, and the
+top's whole sign-off run took about three and a quarter hours at `-j 14`.
 Build output goes to `build/`, which may be a link to a cache folder.
 
 The project needs, beside the OpenROAD flow scripts and the ASAP7 platform
