@@ -107,4 +107,6 @@ the layout before it: scheduled offsets SRAM clocks -86.3 to -75.0 ps (plan
 (-40), all within 15 ps; hold buffers 9,199, 618.1 µm², 5.73% of the cell
 area; SLVT 1.1% of 71,325 cells (LVT 16,940, RVT 53,610); widest plain
 channel 5.67 µm. The clock tree, placement and wiring are those of commit
-12e22ec (``runs/2026-12-21-top-route-scan-grid.rst``).
+12e22ec (``runs/2026-12-21-top-route-scan-grid.rst``), so the layout picture
+``runs/fhrx_route.png``, drawn from that layout, shows this one too: the ECO
+moved no shape.
