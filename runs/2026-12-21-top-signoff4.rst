@@ -107,7 +107,7 @@ Other figures of the run (report.json):
    * - LVS
      - 0 shorts, 0 of 74,500 nets open
    * - power on the workload at TT, mW
-     - 97.129 (banks 16 x 2.83, partitions and banks together 85.28)
+     - 97.129 without the partitions (144.39 with them, below)
    * - placed cells at the top
      - 71,325
    * - synthesized cells at the top, buffers and ties aside
@@ -123,11 +123,14 @@ Other figures of the run (report.json):
    * - mutants, all and control, %
      - 96.67 (29 of 30) and 80.0 (16 of 20)
 
-The power figure is 97.1 mW against 144.7 mW in the third run. The third
-run's breakdown was not kept, and the cause of the difference was not looked
-into. The partitions' power is to be taken from their own whole run
-('signoff help levels'), and this run had none beside it (the miss below);
-how it counted them without one was not looked into either.
+The power figure is 97.1 mW against 144.7 mW in the third run. Each
+partition counts with the power of its own whole run ('signoff help
+levels'), and this run had none beside it (the miss below): its per-instance
+power file (``power/instances.tsv``) gives each ``u_port`` 0 W. After the
+partition's whole run, ``signoff run signoff/fhrx.toml --only power -j 8
+--out build/signoff/fhrx-power`` (14 minutes) noted "each fhrx_port counts
+with the 5.908 mW of its own run" and gave 144.39 mW, the other figures
+of the power check unchanged: 97.13 + 8 x 5.908 = 144.39 mW.
 
 The miss
 --------

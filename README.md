@@ -38,8 +38,10 @@ partition, made for flat timing. The partition's layout is that of commit
 f274037, which its own whole run signed off. Every other check passed,
 among them the two that failed in the third run: port skew at SS is 46.5 ps
 against 50 ps, and static IR drop 0.57% on VDD and 0.59% on VSS against
-1.5%. After the run, the partition's whole run on this GDS said SIGNOFF PASS
-again, and with it beside the top a run of `levels` alone
+1.5%. Its power figure, 97.1 mW, leaves the partitions out, since each
+counts with its own run's power; with that run beside it, a run of the
+power check alone gave 144.4 mW. After the run, the partition's whole run
+on this GDS said SIGNOFF PASS again, and with it beside the top a run of `levels` alone
 (`--only levels`) passed the partition's item; the record gives both. A
 whole run of the top with the partition's run beside it, as `make signoff`
 orders them, is still needed for its SIGNOFF PASS, and nothing stands in
