@@ -45,7 +45,8 @@ on this GDS said SIGNOFF PASS again, and with it beside the top a run of `levels
 (`--only levels`) passed the partition's item; the record gives both. A
 whole run of the top with the partition's run beside it, as `make signoff`
 orders them, is still needed for its SIGNOFF PASS, and nothing stands in
-signoff/pending for it.
+signoff/pending for it. Its power figure will then differ from the one in
+runs/signoff.csv, so that run has to write its figures (`--record`).
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
