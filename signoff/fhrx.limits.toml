@@ -60,6 +60,11 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Outline as tall as the partition stack, joined at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 273100
+
 # Sustained workload of the top-level bench.
 [[goal]]
 figure = "bench_drain_res_per_cycle"

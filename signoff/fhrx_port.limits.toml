@@ -28,3 +28,8 @@ name = ["scan_clk*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.150]
+
+# Outline at the specified 58% utilization, twice as wide as tall, joined at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 7350
