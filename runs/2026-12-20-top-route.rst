@@ -5,7 +5,7 @@ These runs took the top ``fhrx`` from its placement against the routed
 partition's LEF and SS view through the clock tree, repair at SS and FF, global
 and detailed routing, fillers and the GDS merge with the partition's layout
 (``make top-final``, settings in ``flow/fhrx/config_route.mk``). The partition
-views come from ``make port-views``, one laypnr session for each corner. On
+views come from ``make port-views``, one session of the layout tool for each corner. On
 this machine the top takes about ten minutes from synthesis to GDS with eight
 threads. Figures below are from ``make top-route-report`` (extracted wires,
 5% OCV, both corners) and ``make area-fhrx`` unless a line says otherwise.
