@@ -27,5 +27,6 @@ set_mode func
 
 # Both modes at both corners. The estimates before routing price the clock
 # wires above extraction, so the trees shift unevenly once routed, and the
-# functional hold at FF fell from the 10 ps margin to 5.9 ps.
-repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# functional hold at FF fell from the 10 ps margin to 5.9 ps. The margin is the
+# flow's ROUTE_HOLD_MARGIN, the HOLD_SLACK_MARGIN of the tree and global route.
+repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
