@@ -8,7 +8,8 @@ FORCE:
 PORT := build/fhrx_port
 PORT_RESULTS := $(PORT)/results/asap7/fhrx_port/base
 PORT_CONFIG := flow/fhrx_port/config.mk
-PORT_SDC := constraints/fhrx_port_func.sdc constraints/fhrx_port_shift.sdc constraints/fhrx_port_electrical.sdc
+PORT_SDC := constraints/fhrx_port_func.sdc constraints/fhrx_port_shift.sdc constraints/fhrx_port_electrical.sdc \
+  flow/fhrx_port/flow_func.sdc flow/fhrx_port/flow_shift.sdc flow/common/repair_limits.sdc
 PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhrx_port.json"))["files"]))')
 PORT_DEF := $(PORT)/fhrx_port_placed.def
 PORT_LEF := $(PORT)/fhrx_port.lef
@@ -44,7 +45,7 @@ $(PORT)/floorplan.inputs: $(PORT)/synth/fhrx_port.v FORCE
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT)/floorplan.inputs
 	mkdir -p $(PORT_RESULTS)
 	cp $(PORT)/synth/fhrx_port.v $(PORT_RESULTS)/1_2_yosys.v
-	cp constraints/fhrx_port_func.sdc $(PORT_RESULTS)/1_2_yosys.sdc
+	cp flow/fhrx_port/flow_func.sdc $(PORT_RESULTS)/1_2_yosys.sdc
 	$(PORT_FLOW) do-1_synth do-floorplan
 
 # Placement: first global placement, scan stitch, pins, timing-driven global

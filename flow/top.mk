@@ -5,7 +5,8 @@
 TOP := build/fhrx
 TOP_RESULTS := $(TOP)/results/asap7/fhrx/base
 TOP_CONFIG := flow/fhrx/config.mk
-TOP_SDC := constraints/fhrx_func.sdc constraints/fhrx_shift.sdc constraints/fhrx_electrical.sdc
+TOP_SDC := constraints/fhrx_func.sdc constraints/fhrx_shift.sdc constraints/fhrx_electrical.sdc \
+  flow/fhrx/flow_func.sdc flow/fhrx/flow_shift.sdc flow/common/repair_limits.sdc
 TOP_DEF := $(TOP)/fhrx_placed.def
 # Layout steps give the same result again only at the same thread count:
 # synthesis runs on 8 threads, placement, the clock tree and routing on 12.

@@ -16,15 +16,18 @@ export LAYER_PARASITICS_FILE = flow/common/clock_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/fhrx/pre_cts.tcl
 export POST_CTS_TCL = flow/fhrx/post_cts.tcl
-export FLOW_FUNC_SDC = constraints/fhrx_func.sdc
-export FLOW_SHIFT_SDC = constraints/fhrx_shift.sdc
+export FLOW_FUNC_SDC = flow/fhrx/flow_func.sdc
+export FLOW_SHIFT_SDC = flow/fhrx/flow_shift.sdc
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12_ASAP7_75t_L $(LAYOUT_CTS_ARGS)
 
 # Repair
-# The same hold margin as in the partition
+# The same hold margin as in the partition. With 15 ps the hold buffers took
+# 10.35% of the cell area, against 10%, because nearly every scan link then
+# needed one, and the longer input paths lost 36 ps of setup at SS.
 export HOLD_SLACK_MARGIN = 10
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Filler cells
 # They go in after detailed routing, so decaps are left out: their metal can

@@ -53,6 +53,80 @@ foreach mux [$block getInsts] {
 # from the root, so the new wires get repeaters.
 repair_clock_nets
 
+# The driver of an instance's input pin, or NULL
+proc input_driver {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc swap_master {inst name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "post_cts: no cell $name"
+  }
+  $inst swapMaster $master
+}
+
+# Divider clock repeaters
+# The repeaters that repair picks for the wire to the divider are RVT
+# BUFx6f, and the divider's clock pin read 53.6 ps of slew at TT in the
+# fourth whole run against 60. They take the LVT BUFx12f, which also brings
+# the cfg_clk tree about 20 ps earlier.
+set repeater [input_driver [$block findInst {u_clocks.divider_q$_DFF_P_}] CLK]
+while {$repeater ne "NULL" && [string match BUF* [[$repeater getMaster] getName]]} {
+  swap_master $repeater BUFx12f_ASAP7_75t_L
+  set repeater [input_driver $repeater A]
+}
+
+# core_clk test clock mux
+# The mux drives the root of the core_clk tree, the divider's repeaters and
+# the SRAM clock chains that the schedule may hang there. The fourth whole
+# run's layout had the SLVT AO22x2 there, at 43 ps at SS. A later layout
+# kept the LVT cell, which took 56 ps with 96 ps of slew at its output, so
+# the mux takes the SLVT cell here.
+swap_master [$block findInst u_clocks.u_core_clock_mux.u_mux] AO22x2_ASAP7_75t_SL
+
+# Symbol timing port registers
+# The registers behind the sym_* inputs hang on leaves below the tracker's
+# gated input branches, which the tree balances late. In the fourth whole
+# run they were clocked 46.5 ps after the mean of the port registers at SS,
+# against a bar of 50 ps, and their input paths needed hold buffers. Their
+# leaf drivers and the buffers one level up take the SLVT twin, which
+# brings them about 20 ps earlier on that layout.
+set sym_port_registers {u_sym.frame_scaled_q* u_sym.subframe_scaled_q* u_sym.slot_q* u_sym.symbol_q* u_sym.valid_q*}
+set sym_branch {}
+foreach inst [$block getInsts] {
+  foreach pattern $sym_port_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set leaf [input_driver $inst CLK]
+      if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+        dict set sym_branch [$leaf getName] $leaf
+        set upper [input_driver $leaf A]
+        if {$upper ne "NULL" && [string match BUF* [[$upper getMaster] getName]]} {
+          dict set sym_branch [$upper getName] $upper
+        }
+      }
+      break
+    }
+  }
+}
+if {![dict size $sym_branch]} {
+  error "post_cts: no clock buffer drives the symbol timing port registers"
+}
+dict for {name buffer} $sym_branch {
+  regsub {_ASAP7_75t_[LR]$} [[$buffer getMaster] getName] _ASAP7_75t_SL twin
+  swap_master $buffer $twin
+}
+puts "post_cts: [dict size $sym_branch] clock buffers of the symbol timing port registers to SLVT"
+
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC can only find once the tree stands. Read it again with the tree
 # marked as built, after removing the old port delays so that none is left

@@ -4,7 +4,7 @@ include flow/common/asap7.mk
 
 export DESIGN_NAME = fhrx_port
 export PLATFORM = asap7
-export SDC_FILE = constraints/fhrx_port_func.sdc
+export SDC_FILE = flow/fhrx_port/flow_func.sdc
 
 # Libraries
 export CORNER = WC
@@ -37,5 +37,9 @@ export PRE_IO_PLACEMENT_TCL = flow/fhrx_port/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 0.192
 export SCAN_CHAINS = core_clk {0 1 2} rx_clk {3}
 # Registers on scheduled clocks, by name pattern, which are stitched into a
-# segment of their own: the flow table's F2 registers.
+# segment of their own: the flow table's F2 registers. The four plain
+# registers nearest to the last of them close the chain. A chain that ended
+# on an F2 register made it a port register of scan_out, and its +50 ps
+# offset then read as 47.6 ps of port skew at SS, against 50.
 export SCAN_OWN_SEGMENTS = u_flow.f2_hit_q* u_flow.f2_index_q* u_flow.f2_stream_q* u_flow.f2_expected_q* u_flow.f2_written_q*
+export SCAN_PLAIN_TAIL = 4

@@ -1,0 +1,3 @@
+# Shift mode constraints with the flow's repair targets
+source constraints/fhrx_shift.sdc
+source flow/common/repair_limits.sdc
