@@ -15,13 +15,17 @@ help:
 # layout flow of both levels
 -include flow/flow.mk
 -include flow/top.mk
+# hand-off views of both levels and a check of their timing models
+-include flow/handoff.mk
 # reference models
 -include model/model.mk
 # our own checks of targets that the sign-off command doesn't measure
 -include checks/offsets.mk
+-include checks/skew_schedule.mk
 -include checks/area.mk
 -include checks/flat.mk
 -include checks/mutant_proof.mk
+-include checks/cell_budget.mk
 # continuous integration and sign-off targets
 -include signoff/signoff.mk
 

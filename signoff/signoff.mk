@@ -33,23 +33,36 @@ ci:
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the sign-off runs one after the
-# other, and then our own checks of the targets that the sign-off command
-# doesn't measure. Every check runs even after a failure, and the target
-# fails if any of them did.
+# other, then our own checks of the targets that the sign-off command
+# doesn't measure, and last the hand-off views of both levels. Every check
+# runs even after a failure, and the target fails if any of them did.
 OWN_CHECKS := port-scan-sim top-scan-sim four-state \
   offsets-fhrx_port offsets-fhrx offsets-case \
+  skew-schedule skew-schedule-case \
   area-fhrx_port area-fhrx area-case \
-  flat-timing flat-case mutant-proof
+  flat-timing flat-case mutant-proof \
+  cell-budget cell-budget-case
+
+# Each whole run writes its figures into runs/signoff.csv (--record), since
+# a new layout changes them; `signoff run` without it compares against them.
+# The thread count is pinned, so that runs repeat.
+SIGNOFF_THREADS := 14
+SIGNOFF_RECORD := --record
 
 signoff:
 	$(MAKE) --no-print-directory port-final port-views
 	$(MAKE) --no-print-directory top-final top-views
+	$(MAKE) --no-print-directory port-check top-check
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
+	done; \
+	for step in handoff handoff-models handoff-models-cases; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL: $$step"; status=1; }; \
 	done; \
 	exit $$status

@@ -1,0 +1,162 @@
+# Hand-off views of both levels for chip integration, and a check of their timing models
+
+.PHONY: handoff handoff-models handoff-models-cases
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := fhrx_port fhrx
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_THREADS := 4
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
+
+# Each level's signed-off database and final views. These are only read:
+# handoff never remakes them, and stops if one is missing.
+HANDOFF_RESULTS_fhrx_port = $(PORT_RESULTS)
+HANDOFF_RESULTS_fhrx = $(TOP_RESULTS)
+HANDOFF_FINAL_fhrx_port = $(PORT_FINAL)
+HANDOFF_FINAL_fhrx = $(TOP_FINAL)
+HANDOFF_LIBS_fhrx_port = $(PORT_CORNER_LIBS_$(1))
+HANDOFF_LIBS_fhrx = $(TOP_CORNER_LIBS_$(1))
+# The kit has no layout for the SRAM bank, only its LEF and Liberty, so its
+# cell stays empty in the top's GDS and the memory's layout is merged at
+# integration.
+HANDOFF_EMPTY_CELLS_fhrx := fakeram7_2048x39
+
+HANDOFF_INPUTS = $(HANDOFF_RESULTS_$(1))/6_final.odb $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.gds .def .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+  constraints/$(1)_electrical.sdc
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v .spef _func.sdc _shift.sdc _scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+	@for level in $(HANDOFF_LEVELS); do sed -n '/^file /,$$p' $(HANDOFF)/$$level/manifest.txt | sed "s|^|$$level  |"; done
+
+define handoff_level
+$(HANDOFF)/$(1)/handoff.inputs: FORCE
+	@$(HASH_INPUTS) $$@ $(call HANDOFF_INPUTS,$(1)) LAYOUT=$(LAYOUT_VERSION)
+
+# Merged GDS, with a drawn cell for every master that the DEF places
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/gds_check.py
+	klayout -b -r flow/handoff/gds_check.py -rd gds=$(HANDOFF_FINAL_$(1))/$(1).gds \
+	  -rd def_file=$(HANDOFF_FINAL_$(1))/$(1).def -rd top=$(1) -rd allowed_empty="$(HANDOFF_EMPTY_CELLS_$(1))" >$(HANDOFF)/$(1)/gds_check.log 2>&1 \
+	  || { cat $(HANDOFF)/$(1)/gds_check.log; exit 1; }
+	@grep -h -e '^note' -e 'references' $(HANDOFF)/$(1)/gds_check.log
+	cp $(HANDOFF_FINAL_$(1))/$(1).gds $$@
+
+# LEF, timing models and the netlist without physical cells, as the flow wrote them
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: \
+  $(HANDOFF)/$(1)/handoff.inputs
+	cp $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) $(HANDOFF)/$(1)/
+
+$(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/write_physical_netlist.tcl
+	DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb NETLIST_FILE=$$@ \
+	  $(LAYOUT_EXE) -no_init -exit flow/handoff/write_physical_netlist.tcl >$(HANDOFF)/$(1)/physical_netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/physical_netlist.log; exit 1; }
+
+# Parasitics of the one RC corner that the kit's rules describe
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/write_spef.tcl
+	DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(HANDOFF_RCX_RULES) SPEF_FILE=$$@ \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/write_spef.tcl >$(HANDOFF)/$(1)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/spef.log; exit 1; }
+
+# Constraints of each mode in one file
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/flatten_sdc.tcl
+	LIBERTY_FILES="$(call HANDOFF_LIBS_$(1),slow)" CORNER=slow DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb \
+	  SPEF_FILE=$$< SDC_FILE=constraints/$(1)_$$*.sdc SDC_HELPER=$(HANDOFF_SDC_HELPER) OUTPUT_FILE=$$@ \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/flatten_sdc.tcl >$(HANDOFF)/$(1)/sdc_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; exit 1; }
+
+# Scan chains traced on the routed database
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/scan_chains.tcl flow/common/scan.tcl
+	DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb CHAIN_FILE=$$@ PARTITION_CHAINS=$(HANDOFF_PARTITION_CHAINS_$(1)) \
+	  SCAN_CLOCK_ROOTS="$(HANDOFF_CLOCK_ROOTS_$(1))" \
+	  $(LAYOUT_EXE) -no_init -exit flow/handoff/scan_chains.tcl >$(HANDOFF)/$(1)/scan_chains.log 2>&1 \
+	  || { grep -h FAIL $(HANDOFF)/$(1)/scan_chains.log; tail -5 $(HANDOFF)/$(1)/scan_chains.log; exit 1; }
+	@tail -n 1 $(HANDOFF)/$(1)/scan_chains.log
+
+$(HANDOFF)/$(1)/manifest.txt: $(call HANDOFF_VIEWS,$(1)) flow/handoff/manifest.sh
+	flow/handoff/manifest.sh $(HANDOFF)/$(1) $(1)
+endef
+
+# The top's chains run through the partitions', so the top's chain file
+# counts each pass by the partition's own file.
+HANDOFF_PARTITION_CHAINS_fhrx = $(HANDOFF)/fhrx_port/fhrx_port_scan_chains.txt
+
+# The clock walk stops at the test clock muxes, as in the layout's stitch
+HANDOFF_CLOCK_ROOTS_fhrx := $(shell sed -n 's/^export SCAN_CLOCK_ROOTS = //p' $(TOP_CONFIG))
+$(HANDOFF)/fhrx/fhrx_scan_chains.txt: $(HANDOFF)/fhrx_port/fhrx_port_scan_chains.txt
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Timing models against static timing of the level's own netlist and
+# parasitics, at each corner: clock to output at a few outputs, and setup
+# and hold at a few inputs, all in ps. A figure passes within 5 ps or 5%,
+# whichever is larger, which covers the table interpolation at the probe's
+# slew and load and stays below the 10 ps hold uncertainty of every clock.
+HANDOFF_CLOCKS_fhrx_port := core_clk 1000 rx_clk 6400
+HANDOFF_INPUTS_fhrx_port := core_clk cfg_req core_clk re_credit[0] core_clk sym_tick core_clk re_grid_ready rx_clk mac_tvalid
+HANDOFF_OUTPUTS_fhrx_port := core_clk re_valid core_clk cfg_ack core_clk re_data[0] core_clk ev_valid
+HANDOFF_CLOCKS_fhrx := core_clk 1000 rx_clk0 6400
+HANDOFF_INPUTS_fhrx := core_clk sym_valid core_clk drain_req_valid core_clk drain_req_tag[0] rx_clk0 mac0_tvalid
+HANDOFF_OUTPUTS_fhrx := core_clk drain_valid core_clk drain_data[0] core_clk drain_last core_clk drain_req_ready
+
+# $(call handoff_model_session,LEVEL,CORNER,SIDE,MODEL_LIB,RESULT) times one side at one corner
+define handoff_model_session
+SIDE=$(3) LEVEL=$(1) LIBERTY_FILES="$(call HANDOFF_LIBS_$(1),$(2))" MODEL_LIB=$(4) \
+  NETLIST_FILE=$(HANDOFF)/$(1)/$(1).v SPEF_FILE=$(HANDOFF)/$(1)/$(1).spef SDC_FILE=constraints/$(1)_func.sdc \
+  ELECTRICAL_SDC=constraints/$(1)_electrical.sdc WRAPPER_FILE=$(HANDOFF)/$(1)/model_wrapper.v \
+  CLOCKS="$(HANDOFF_CLOCKS_$(1))" INPUTS="$(HANDOFF_INPUTS_$(1))" OUTPUTS="$(HANDOFF_OUTPUTS_$(1))" RESULT_FILE=$(5) \
+  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/model_timing.tcl >$(5).log 2>&1
+endef
+
+# $(call handoff_model_corner,LEVEL,CORNER) times both sides and adds their comparison to the level's report
+define handoff_model_corner
+netlist=$(HANDOFF)/$(1)/timing_netlist_$(2).txt; model=$(HANDOFF)/$(1)/timing_model_$(2).txt; \
+rm -f $$netlist $$model; \
+$(call handoff_model_session,$(1),$(2),netlist,,$$netlist) || { echo "FAIL: $(1) $(2) netlist timing, see $$netlist.log"; status=1; }; \
+$(call handoff_model_session,$(1),$(2),model,$(HANDOFF)/$(1)/$(1)_$(2).lib,$$model) || { echo "FAIL: $(1) $(2) model timing, see $$model.log"; status=1; }; \
+if [ -s $$netlist ] && [ -s $$model ]; then \
+  tclsh flow/handoff/model_compare.tcl $$netlist $$model $(2) $(HANDOFF)/$(1)/model_check.txt || status=1; \
+else \
+  echo "FAIL: $(1) $(2) has no figures to compare"; status=1; \
+fi;
+endef
+
+handoff-models: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+	@test -n "$(LAYOUT_EXE)" || { echo "FAIL: no layout tool"; exit 1; }
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS), \
+	  printf '%-7s %-16s %-10s %-16s %9s %9s %8s  %s\n' corner figure clock port netlist model diff verdict \
+	    >$(HANDOFF)/$(level)/model_check.txt; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_corner,$(level),$(corner))) \
+	  echo "$(level)"; cat $(HANDOFF)/$(level)/model_check.txt;) \
+	if [ $$status -eq 0 ]; then \
+	  echo "Timing models match within 5 ps or 5%"; \
+	else \
+	  echo "FAIL: timing models differ from the netlists or could not be timed"; exit 1; \
+	fi
+
+# Each damaged timing model in tests/cases/handoff (a sed script on the
+# partition's slow model) must fail the comparison at the slow corner.
+handoff-models-cases: $(HANDOFF)/fhrx_port/manifest.txt
+	@status=0; \
+	netlist=$(HANDOFF)/fhrx_port/timing_netlist_slow.txt; \
+	$(call handoff_model_session,fhrx_port,slow,netlist,,$$netlist) || { echo "FAIL: netlist timing of fhrx_port"; exit 1; }; \
+	for case in tests/cases/handoff/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  lib=$(HANDOFF)/fhrx_port/case_$$name.lib; \
+	  model=$(HANDOFF)/fhrx_port/case_$$name.txt; \
+	  sed -f $$case $(HANDOFF)/fhrx_port/fhrx_port_slow.lib >$$lib; \
+	  if cmp -s $$lib $(HANDOFF)/fhrx_port/fhrx_port_slow.lib; then \
+	    echo "FAIL: $$case leaves the model unchanged"; status=1; continue; \
+	  fi; \
+	  rm -f $$model $(HANDOFF)/fhrx_port/case_$$name.check; \
+	  $(call handoff_model_session,fhrx_port,slow,model,$$lib,$$model); \
+	  if [ -s $$model ] && tclsh flow/handoff/model_compare.tcl $$netlist $$model slow $(HANDOFF)/fhrx_port/case_$$name.check; then \
+	    echo "FAIL: the model check passed $$case"; status=1; \
+	  else \
+	    echo "Rejected as expected: $$case"; grep -h FAIL $(HANDOFF)/fhrx_port/case_$$name.check 2>/dev/null; \
+	  fi; \
+	done; \
+	exit $$status
