@@ -1,0 +1,423 @@
+Firecrest-FHRX integration notes
+================================
+
+Firecrest-FHRX is delivered as one hard block, ``fhrx``, for the DU
+baseband chip. It takes eight 10GbE MAC receive streams on the west, the
+symbol timing bus, clock and test on the south, the AXI4-Lite register slave
+on the north, and returns REs and reports to the L1 engines on the east. The
+block contains eight placements of the hardened partition ``fhrx_port`` and
+sixteen ``fakeram7_2048x39`` banks. The chip sees only the top's pins, but
+the partition's views ship with it, because the top's netlist and timing
+views refer to it.
+
+Each figure below names the run record under ``runs/`` or the command that
+made it. Figures that were read on the layouts of commit 641cc34 are marked
+641cc34. The partition's layout has been unchanged since commit f274037.
+
+Block and placement
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die, µm
+     - Contents
+     - Source
+   * - ``fhrx``
+     - 511.056 x 534.330
+     - 8 partitions, 16 banks, 71,325 placed cells, 46.08% utilization
+     - runs/2026-12-21-top-signoff4.rst
+   * - ``fhrx_port``
+     - 119.88 x 61.29 (core 117.72 x 59.13)
+     - 24,584 placed cells without taps
+     - runs/2026-12-20-port-route2.rst, README status
+
+Inside the top, the partitions stand in one column on the west side, all in
+orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
+the north (y = 470.88 µm) and ``u_port7`` at the south (y = 2.16 µm),
+66.96 µm apart. The banks form two rows of eight from x = 202.23 µm, with the west bank of
+each pair mirrored (FN) so that both face the channel between them. These
+places were read from the top's final DEF of 641cc34.
+
+The top has pins on all four sides (``flow/fhrx/pins.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+   * - west
+     - ``mack_*``, ``rx_clkk`` and ``rx_rst_nk`` of port k, level with
+       partition k and half a micron inside its edges
+   * - east
+     - ``drain_*``, ``rpt_*``
+   * - north
+     - ``s_axil_*``, ``cfg_clk_out``, ``cfg_rst_n``
+   * - south
+     - ``core_clk`` and ``scan_clk`` within 10 µm of the middle of the
+       edge; ``sym_*``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in*``, ``scan_out*``
+
+The partition's MAC stream, ``rx_clk`` and ``rx_rst_n`` are on its west edge,
+and everything on ``core_clk`` (with its clock, reset and scan pins) faces the
+top's crossbar spine on its east edge (``flow/fhrx_port/pins.tcl``).
+
+The top routes signals on M1 to M7, and M8 and M9 carry only the supply.
+Its LEF (``final/fhrx.lef`` of 641cc34) obstructs M1 to M9 over the whole
+die, so the chip reaches the block only at its pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Notes
+   * - ``core_clk``
+     - in
+     - 1.000 ns
+     - 30 / 10 ps
+     - Everything but the MAC sides and the register slave.
+   * - ``cfg_clk_out``
+     - out
+     - 2.000 ns
+     - 60 / 10 ps
+     - ``core_clk`` divided by 2 inside the block, forwarded to the AXI4-Lite
+       master.
+   * - ``rx_clk0`` to ``rx_clk7``
+     - in
+     - 6.400 ns
+     - 192 / 10 ps
+     - MAC receive clocks, asynchronous to each other and to ``core_clk``.
+   * - ``scan_clk``
+     - in
+     - 5.000 ns
+     - 150 / 10 ps
+     - Scan shift only, through the test clock muxes into every domain.
+
+``core_clk`` is the clock the chip has to balance. The port budgets below
+count from the mean arrival of ``core_clk`` at the block's own port
+registers, so the chip's tree must feed the block's ``core_clk`` pin early by
+the block's insertion delay, as it would a large group of its own flops.
+The plan allows 595 ps from the pin to the flops of both levels. Flat timing
+of both levels on 641cc34 (``make flat-timing``, with the parasitics of the
+top's fourth whole sign-off run, runs/2026-12-21-top-input-eco.rst) gave at
+SS:
+
+::
+
+    core_clk insertion 561.0 ps, limit 595 ps
+    core_clk skew 75.5 ps, limit 100 ps
+    cfg_clk insertion 265.8 ps, limit 420 ps
+    rx_clk0 insertion in u_port0 166.4 ps, skew 11.5 ps
+
+The top's Liberty views carry the insertion of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
+``final/fhrx_slow.lib`` of 641cc34 they span 254 to 289 ps and 647 to
+705 ps for ``core_clk`` over its slew table. The port budgets count from
+the mean arrival, not from either bound. The four scheduled groups of
+registers, offset from the rest by up to 80 ps on purpose, do not change
+what the chip sees, since none of them is a port register. They are described in Firecrest-FHRX
+skew schedule.
+
+``cfg_clk_out`` is a generated clock on its own pin, driven from the
+``cfg_clk`` tree. The AXI4-Lite master must run on this clock as it arrives
+from the pin. Its inputs and outputs have 1,000 ps outside the block (half the period) at
+most, and 0 ps at least, counted from ``cfg_clk_out``
+(``constraints/fhrx_func.sdc``).
+The divider runs as long as either ``core_rst_n`` or ``cfg_rst_n`` is
+released, so the master keeps its clock through a reset of either side
+alone. In shift mode the pin carries ``scan_clk``.
+
+Each ``rx_clkk`` comes from the MAC of port k and meets ``core_clk`` only in
+that partition's input FIFO, whose crossings are bounded inside the block.
+``scan_clk`` reaches every domain only while ``scan_mode`` is 1.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer of two cleared stages and two plain flops in its own domain
+(``rtl/fhrx_reset_sync.sv``). The plain flops have no reset, so a reset
+reaches the logic only on edges of its clock. It takes effect at most three
+edges after the pin falls, and the logic leaves reset four edges after the
+pin rises (Firecrest-FHRX interface, Clocks and resets). A clock must
+therefore run while its reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Effect alone
+   * - ``core_rst_n``
+     - ``core_clk``
+     - All core-side logic, the flow tables and the slot states. Every port's
+       input FIFO is emptied. The grid is cleared after release. Register
+       accesses to addresses from ``0x0100`` are answered with SLVERR while
+       the core is in reset.
+   * - ``cfg_rst_n``
+     - ``cfg_clk_out``
+     - The AXI4-Lite slave and the configuration registers. Traffic, the
+       grid and the flow tables keep running.
+   * - ``rx_rst_nk``
+     - ``rx_clkk``
+     - The MAC side of port k and its input FIFO. Other ports keep running.
+
+The divider that makes ``cfg_clk_out`` is held only while both
+``core_rst_n`` and ``cfg_rst_n`` are asserted. It stops a few core cycles
+after both are asserted, and the plain flops of the register side's
+synchronizer may not yet have taken the reset by then. The register side is
+therefore reset reliably only while ``core_rst_n`` is released. The
+testbench powers up as follows, and the chip should do the same:
+
+#. Assert all resets with ``core_clk`` and the ``rx_clk`` clocks running.
+#. Hold them for 40 core cycles, then release ``core_rst_n``. ``cfg_clk_out``
+   starts.
+#. 30 core cycles later, on an edge of ``cfg_clk_out``, release
+   ``cfg_rst_n`` and every ``rx_rst_nk``.
+
+After the release of ``core_rst_n`` the top writes the zero codeword to all
+2,048 addresses of the sixteen banks in parallel. In the RTL
+(``rtl/grid_xbar.sv``) the clear runs for 2,048 cycles from the first edge
+at which the synchronized reset is high, and ``re_grid_ready`` rises one
+cycle later, about 2,053 core cycles after ``core_rst_n`` rises at the pin.
+The testbench fails a run in which ``GRID_READY`` rises before the
+2,048-cycle clear has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - First transfer it accepts
+   * - MAC stream k
+     - The first frame start after ``re_grid_ready`` has risen, both the
+       MAC side and the core side of port k are out of reset, and the port's
+       ``PORT_CONTROL.ENABLE`` is set. Beats before it are discarded.
+   * - Drain port
+     - ``drain_req_ready`` is a register that rises one cycle after the
+       top's grid-ready register (``rtl/fhrx_drain.sv``).
+   * - AXI4-Lite
+     - Four ``cfg_clk_out`` cycles after ``cfg_rst_n`` rises. Core-side
+       registers answer with SLVERR until the core-in-reset flag, synchronized
+       into ``cfg_clk``, has cleared.
+   * - Symbol timing bus
+     - Any time. Before the first tick after a core reset every packet is
+       early and dropped.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power switch and no
+second domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - Grid
+   * - ``fhrx``
+     - Every M9 strap, 1.6 µm wide every 10.8 µm: 46 on ``VDD`` and 47 on
+       ``VSS`` (runs/2026-12-21-top-route-scan-grid.rst)
+     - M1 and M2 rails, M5 straps every 5.4 µm, M6 to M9 every 10.8 µm
+       (``flow/fhrx/pdn.tcl``). The banks' M4 rails are reached from M5 and
+       M6, and the partitions' M6 pins from M7.
+   * - ``fhrx_port``
+     - Its M6 straps, every 4.32 µm
+     - M1 and M2 rails, M5 straps every 2.16 µm (``flow/fhrx_port/pdn.tcl``)
+
+The chip feeds the M9 pins from its bump array over the block. Sign-off
+feeds each rail at those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Value
+     - Source
+   * - Static IR drop, partition
+     - 0.5%
+     - 0.096% (0.673 mV)
+     - runs/2026-12-20-port-signoff2.rst
+   * - Static IR drop, top
+     - 1.5%
+     - 0.57% on ``VDD``, 0.59% on ``VSS``
+     - runs/2026-12-21-top-signoff4.rst
+   * - Power of one partition, workload run at TT
+     -
+     - 5.91 mW
+     - runs/2026-12-20-port-signoff2.rst
+   * - Power of the block, workload run at TT
+     -
+     - 144.4 mW (97.13 mW without the partitions plus 8 x 5.908 mW)
+     - the top's power check with the partition's run beside it,
+       runs/2026-12-21-top-signoff4.rst
+
+The workload is the activity of the bench's sustained run
+(``+test=workload``).
+
+Test
+----
+
+``scan_mode`` and ``scan_en`` are both 0 in functional operation and both 1
+in scan shift. ``scan_mode`` is static in each mode. ``scan_en`` is timed in
+shift mode, because it switches between shift and capture cycles. In shift
+mode the test clock muxes put ``scan_clk`` at the root of every domain, and
+``cfg_clk_out`` carries it out.
+
+The block has 36 chains. Chain 4p + c belongs to partition p, and chains 32
+to 35 to the top. The lengths below are from the scan stitch's report in the
+placement log of each level on 641cc34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Registers
+   * - 4p, 4p + 1, 4p + 2 (each partition)
+     - ``core_clk``
+     - 1,146, 1,146, 1,147
+   * - 4p + 3 (each partition)
+     - ``rx_clkp``
+     - 2,328
+   * - 32, 33, 34
+     - ``core_clk``
+     - 4,631, 4,631, 4,632
+   * - 35
+     - ``cfg_clk``
+     - 149
+
+The longest chain, 4,632 registers, loads in 23.2 µs at the 200 MHz shift
+clock. ``make top-scan-sim`` shifted through all 36 chains of the layout of
+commit 12e22ec, whose chains 641cc34 keeps
+(runs/2026-12-21-top-route-scan-grid.rst). Shift timing is signed off at
+200 MHz with 2,000 ps outside the block for ``scan_in*``, ``scan_en`` and
+``scan_out*`` (``constraints/fhrx_shift.sdc``).
+
+Port budgets
+------------
+
+Each budget is the largest delay outside the block, counted from the mean
+clock arrival at the block's port registers of that clock. Minimum delays
+are 0 on every port, so the block meets hold with no delay outside it. The
+block is closed with every input driven by a ``BUFx2_ASAP7_75t_L``, every
+output loaded with 10 fF, and a 200 ps transition limit
+(``constraints/fhrx_electrical.sdc``). Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``mack_*``
+     - ``rx_clkk``
+     - 2,600
+     -
+   * - ``sym_*``
+     - ``core_clk``
+     - 550
+     -
+   * - ``drain_*``, ``rpt_*``
+     - ``core_clk``
+     - 450
+     - 450
+   * - ``s_axil_*``
+     - ``cfg_clk_out``
+     - 1,000
+     - 1,000
+   * - ``scan_in``, ``scan_out`` of ``core_clk`` chains (functional mode)
+     - ``core_clk``
+     - 100
+     - 100
+   * - ``scan_in``, ``scan_out`` of ``rx_clk`` chains (functional mode)
+     - ``rx_clkk``
+     - 640
+     - 640
+   * - ``scan_in[35]``, ``scan_out[35]`` (functional mode)
+     - ``cfg_clk``
+     - 200
+     - 200
+   * - ``scan_in*``, ``scan_en``, ``scan_out*`` (shift mode)
+     - ``scan_clk``
+     - 2,000
+     - 2,000
+
+The resets are bounded to one period of the fastest domain they enter
+(1,000 ps for ``core_rst_n`` and ``cfg_rst_n``, 6,400 ps for
+``rx_rst_n*``, 5,000 ps in shift mode) without clock latency, and are not
+checked for hold. In shift mode the functional ports keep their budgets
+against ``scan_clk``.
+
+The partition's own budgets, which the chip does not see, split each
+boundary path between the levels: 550 ps outside on its east side in both
+directions, which leaves 420 ps inside, and 2,700 ps on its MAC inputs
+(``constraints/fhrx_port_func.sdc``).
+
+Views and sign-off
+------------------
+
+``make handoff`` collects the views of each level into
+``build/handoff/<level>/``: GDS, LEF, Liberty at SS, TT and FF
+(``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``), the netlist with and
+without physical cells, SPEF, the functional and shift SDC, the scan chain
+definition and a manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Sign-off
+   * - ``fhrx_port``
+     - commit f274037, which the rebuild of 641cc34 placed bit for bit the
+       same
+     - SIGNOFF PASS, 27 checks (runs/2026-12-20-port-signoff2.rst), and
+       again on the GDS of 641cc34 (runs/2026-12-21-top-signoff4.rst)
+   * - ``fhrx``
+     - commit 641cc34
+     - Not signed off. Its fourth whole run ended SIGNOFF FAIL with 28
+       checks passed and ``levels`` failed, for want of the partition's whole
+       run beside it (runs/2026-12-21-top-signoff4.rst). A whole run with the
+       partition's run beside it is still needed.
+
+Worst slacks of both levels are in the README's status table.
+
+Known limits
+------------
+
+The banks have only a typical Liberty view. The constraints derate the bank's
+cell arcs by 10% at both SS and FF, twice the 5% OCV of the cells
+(``constraints/fhrx_electrical.sdc``). Every figure that rests on a bank's
+timing arcs is therefore an estimate, namely setup and hold at SS and FF
+on the paths into and out of the banks. The SRAM clock offsets rest on the
+clock tree, not on the bank's arcs.
+
+Open items in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Total placed cells
+     - 268,021 without taps against about 202,000 planned
+       (runs/2026-12-21-top-route-scan-grid.rst, runs/2026-12-20-port-route2.rst)
+   * - ``cfg_clk`` against ``core_clk`` at the top's registers
+     - 132 ps at SS against the plan's 50 ps
+       (runs/2026-12-21-top-route-scan-grid.rst). The 2:1 paths hold, with
+       11.8 µm² of hold cells, and three trials at the clock tree did not
+       improve it (runs/2026-12-21-cfg-balance-trials.rst).
+   * - Mutant 108 (the flow stage's byte count during a stall)
+     - Argued unreachable at 1.0 GHz, not proved.
+   * - Mutants 10 and 103 (input FIFO entry clock gates)
+     - Argued equivalent within the specification, not proved.

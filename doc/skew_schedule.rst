@@ -1,0 +1,167 @@
+Firecrest-FHRX skew schedule
+============================
+
+Four groups of ``core_clk`` endpoints are clocked on purpose away from the
+rest of their level. Each group lends time from one side of its registers to
+the other, where a path would otherwise be short of the 1.0 ns period or
+would need hold buffers. The groups and their offsets are listed in
+``flow/skew_schedule.csv``, which the clock tree stage of each level reads.
+After the clock tree is built, ``flow/common/skew_schedule.tcl`` hangs each
+group on a chain of buffers (late groups) or moves it up the tree (early
+groups) and sizes the chain until the group sits on its plan at SS.
+
+Groups
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Endpoints (instance patterns)
+     - Plan
+     - Why
+   * - ``sequence_loop``
+     - ``fhrx_port``
+     - ``u_flow.f2_*_q*``: the F2 registers of the flow table (hit,
+       index, stream, expected sequence, written flag)
+     - +50 ps
+     - The priority encoder, the 16:1 read mux and the bypass from the
+       expected-sequence update all end at F2. F3 behind it holds only an
+       8-bit subtraction and the window compare, so it can give 50 ps to F2.
+   * - ``sram_clock``
+     - ``fhrx``
+     - ``u_bank*.u_ram/clk``: the clock pins of the sixteen banks
+     - -80 ps
+     - The read path from the macro to the read register gains 80 ps. The
+       one-cycle write path from the pin registers gives them up over a wire
+       of a few µm. The early clock also keeps the 832 SRAM inputs free of
+       hold buffers.
+   * - ``bank_arbiter``
+     - ``fhrx``
+     - ``u_xbar.g_bank*.granted*``, ``u_xbar.g_bank*.last_grant*`` and
+       ``u_xbar.bank_*``: grant registers, round-robin pointers and pin
+       registers
+     - +60 ps
+     - Requests cross up to about 275 µm of the bank field from the lane
+       queues in the spine, and the granted word crosses it again to the pin
+       registers. The release back to the spine drives only the queue shift
+       and the credit register, so that side gives up the 60 ps.
+   * - ``tracker_bitmap``
+     - ``fhrx``
+     - ``u_tracker.g_slot*.g_row*.row_q*``: the 2,816 bitmap bits
+     - -40 ps
+     - The reduction of the bitmap into the report copy gains 40 ps. The
+       bitmap update gives them up, because its event already waits one stage
+       earlier in the slot's lane register. An early capture also keeps the
+       bitmap inputs free of hold buffers.
+
+Together the SRAM clock and the arbiter take 140 ps from the bank write path
+and give the same 140 ps to its hold margin. The arithmetic is in the plan,
+Clock trees and skew schedule, and the hold-buffer budget that depends on it
+is in the plan, Hold buffers. Scheduled registers stay off port paths. The
+scan stitch keeps them in segments of their own, and at the top no chain
+starts or ends on one, because a register beside a scan port counts as a
+port register in the functional mode.
+
+How the offset is measured
+--------------------------
+
+The offset of an endpoint is its ``core_clk`` arrival less the reference of
+its level. Both are rising arrivals with propagated clocks on the routed
+database, taken midway between the early and the late arrival, as the port
+budgets count them. The reference is the mean arrival at the rising-edge
+registers of the same level that no group names, without macros and clock
+gates. At the top, the partitions are timed through their Liberty views, so
+each level is measured against its own registers. This is the same
+definition that ``make offsets-fhrx_port`` and ``make offsets-fhrx`` use.
+
+The specification bounds every scheduled endpoint:
+
+- its offset is at most 120 ps either way, at SS and at FF;
+- at SS it lies within 15 ps of its group's plan.
+
+The plan is set at SS. At FF the same buffers give less delay, so the
+offsets shrink to roughly half the plan, and only the 120 ps bound applies
+there.
+
+Planned against achieved
+------------------------
+
+Figures from ``make skew-schedule`` on the routed layouts of commit 641cc34,
+whose partition is unchanged since commit f274037. The top was read with the
+SPEF of its hand-off views, extracted from the same final database. Offsets
+are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Plan
+     - SS min / mean / max
+     - FF min / mean / max
+     - Worst miss at SS
+   * - ``sequence_loop``
+     - 18
+     - +50
+     - +48.2 / +50.5 / +51.5
+     - +26.4 / +27.0 / +28.3
+     - -1.8
+   * - ``sram_clock``
+     - 16
+     - -80
+     - -86.3 / -79.9 / -75.0
+     - -55.1 / -43.3 / -33.4
+     - -6.3
+   * - ``bank_arbiter``
+     - 1,216
+     - +60
+     - +52.6 / +61.0 / +68.2
+     - +27.7 / +32.6 / +38.1
+     - +8.2
+   * - ``tracker_bitmap``
+     - 2,816
+     - -40
+     - -50.9 / -45.1 / -37.5
+     - -36.2 / -29.1 / -16.5
+     - -10.9
+   * - limit
+     -
+     -
+     - within 15 ps of the plan, at most 120 ps
+     - at most 120 ps
+     - at most 15
+
+The references in that run were 145.2 ps at SS and 83.6 ps at FF in the
+partition (3,441 registers), and 508.6 ps at SS and 299.6 ps at FF at the
+top (9,871 registers). Every endpoint is within its bounds, and the
+tracker bitmap comes closest to a limit: its earliest registers, in row 8
+of slot 1, are 10.9 ps ahead of the plan.
+
+These figures will be regenerated on the final layout.
+
+Per-endpoint table
+------------------
+
+``doc/skew_schedule_endpoints.csv`` lists every scheduled clock pin with its
+level and group, the planned offset, and at SS and at FF the planned arrival
+(reference plus plan), the achieved arrival and the achieved offset. At FF
+the planned arrival adds the SS plan to the FF reference, so the gap there
+shows how far the faster cells pull a group towards its level. The first
+line names the generator and the layout it was made from.
+
+``make skew-schedule`` writes it. For each level and corner, in a session of
+its own, ``checks/skew_table.tcl`` reads the final database, its SPEF, the
+functional constraints and that corner's libraries (at the top also the bank
+and the partition's view), and lists the arrival at each endpoint with the
+reference. ``checks/skew_format.py`` then joins the corners, prints the
+group table above, writes it to ``build/skew_schedule/groups.csv`` and checks
+the bounds. The target fails when an endpoint leaves its bounds, when a
+pattern of the schedule matches no clock pin, or when a session does not
+finish, and the CSV is copied into ``doc/`` only when it passes.
+
+``make skew-schedule-case`` runs the target on the partition with the damaged
+schedules of ``tests/cases/skew_schedule``, and each must fail with the
+message its file names: the F2 group planned at +80 ps, and an F2 pattern
+that names no register.
