@@ -48,11 +48,15 @@ module fhrx_tracker
 );
 
   // Assertions start after the first reset. From a random start the reset
-  // synchronizer's plain stages can show the reset released for a few cycles.
+  // synchronizer's plain stages can show the reset asserted for one cycle
+  // and then released for another, so the reset counts once it has been
+  // seen low at two edges in a row.
+  bit reset_low = 1'b0;
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    reset_low <= rst_n === 1'b0;
+    if (rst_n === 1'b0 && reset_low) begin
       reset_seen <= 1'b1;
     end
   end
