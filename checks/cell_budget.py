@@ -31,8 +31,8 @@ LAYOUT_CLASSES = [
      re.compile(r'^(clkbuf_|clkload\d|skew_[a-z_]+_\d|sram_eco_\d)'), None),
     ('port buffers', 'input*, output*, port_buffer_*',
      re.compile(r'^(input|output|port_buffer_)\d'), None),
-    ('slew and load repair', 'load_slew*, max_length*, wire*',
-     re.compile(r'^(load_slew|max_length|wire)\d'), None),
+    ('slew, load and fanout repair', 'load_slew*, max_length*, wire*, fanout*',
+     re.compile(r'^(load_slew|max_length|wire|fanout)\d'), None),
     ('tie cells', 'named after their load', None, TIE_MASTER),
 ]
 
