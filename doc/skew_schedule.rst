@@ -88,10 +88,8 @@ there.
 Planned against achieved
 ------------------------
 
-Figures from ``make skew-schedule`` on the routed layouts of commit 641cc34,
-whose partition is unchanged since commit f274037. The top was read with the
-SPEF of its hand-off views, extracted from the same final database. Offsets
-are in ps.
+Figures from ``make skew-schedule`` on the routed layouts of the clean
+sign-off run (commit 86a456d). Offsets are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -105,27 +103,27 @@ are in ps.
    * - ``sequence_loop``
      - 18
      - +50
-     - +48.2 / +50.5 / +51.5
-     - +26.4 / +27.0 / +28.3
-     - -1.8
+     - +46.1 / +47.6 / +49.3
+     - +25.3 / +25.8 / +26.6
+     - -3.9
    * - ``sram_clock``
      - 16
      - -80
-     - -86.3 / -79.9 / -75.0
-     - -55.1 / -43.3 / -33.4
-     - -6.3
+     - -89.1 / -81.5 / -77.2
+     - -53.1 / -48.9 / -44.3
+     - -9.1
    * - ``bank_arbiter``
      - 1,216
      - +60
-     - +52.6 / +61.0 / +68.2
-     - +27.7 / +32.6 / +38.1
-     - +8.2
+     - +35.6 / +57.9 / +70.0
+     - +21.7 / +29.6 / +34.8
+     - -24.4 (miss)
    * - ``tracker_bitmap``
      - 2,816
      - -40
-     - -50.9 / -45.1 / -37.5
-     - -36.2 / -29.1 / -16.5
-     - -10.9
+     - -54.3 / -45.7 / -38.1
+     - -33.6 / -27.2 / -21.1
+     - -14.3
    * - limit
      -
      -
@@ -133,13 +131,24 @@ are in ps.
      - at most 120 ps
      - at most 15
 
-The references in that run were 145.2 ps at SS and 83.6 ps at FF in the
-partition (3,441 registers), and 508.6 ps at SS and 299.6 ps at FF at the
-top (9,871 registers). Every endpoint is within its bounds, and the
-tracker bitmap comes closest to a limit: its earliest registers, in row 8
-of slot 1, are 10.9 ps ahead of the plan.
+The references were 154.1 ps at SS and 87.2 ps at FF in the partition
+(3,441 registers), and 537.9 ps at SS and 321.4 ps at FF at the top (9,871
+registers).
 
-These figures will be regenerated on the final layout.
+The bank arbiter group misses its plan. 271 of its 1,216 endpoints are more
+than 15 ps early at SS, so the target fails on this layout. They are the pin
+registers of banks 3, 7, 11 and 15, which come at about +40 ps, and a few
+pin registers of other banks. At the clock tree, on placement estimates, the
+group stood at +55.0 to +66.6 ps, and routing changed none of its chains.
+Their routed wires are faster than the estimate, as the SRAM chains' were
+before the SRAM clock ECO was written. That ECO retunes only the SRAM clock
+pins after routing. On a copy of this layout, the same retune applied to the
+arbiter chains, tuning each chain's last driver to the mean miss of its pins,
+brought the group to +51.5 to +70.0 ps with every other group unchanged.
+That change is not part of this layout and has not been signed off.
+
+The tracker bitmap is within its bounds with 0.7 ps to spare. Its earliest
+registers, in row 1 of slot 0, are 14.3 ps ahead of the plan.
 
 Per-endpoint table
 ------------------
