@@ -26,3 +26,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-21-cfg-balance-trials (3: divider loop beside the core_clk mux),fhrx,clock tree,-2.269,-440.619,-0.944,,,
 2026-12-21-top-route-scan-grid (scan ends plain; divider out of scan; denser M5, M8, M9 straps),fhrx,route,0.006,0.000,0.011,0,0,10796
 2026-12-21-top-input-eco (sym_* hold buffers to LVT; sign-off slack run),fhrx,route ECO,0.045,0.000,0.010,0,0,10796
+2026-12-21-signoff-clean (repair targets inside the limits; partition chains end plain),fhrx_port,signoff,0.065,0.000,0.011,,0,4004
+2026-12-21-signoff-clean (sym branch SLVT; divider repeaters; core_clk mux held; electrical fails on the scan_mode net),fhrx,signoff,0.029,0.000,0.011,,0,10374
