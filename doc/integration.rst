@@ -11,8 +11,9 @@ the partition's views ship with it, because the top's netlist and timing
 views refer to it.
 
 Each figure below names the run record under ``runs/`` or the command that
-made it. Figures that were read on the layouts of commit 641cc34 are marked
-641cc34. The partition's layout has been unchanged since commit f274037.
+made it. Unless a row says otherwise, figures come from the clean sign-off
+run of commit 86a456d (runs/2026-12-21-signoff-clean.rst) and from our own
+checks in the same ``make signoff``.
 
 Block and placement
 -------------------
@@ -26,19 +27,19 @@ Block and placement
      - Source
    * - ``fhrx``
      - 511.056 x 534.330
-     - 8 partitions, 16 banks, 71,325 placed cells, 46.08% utilization
-     - runs/2026-12-21-top-signoff4.rst
+     - 8 partitions, 16 banks, 75,284 placed cells, 46.23% utilization
+     - runs/2026-12-21-signoff-clean.rst
    * - ``fhrx_port``
      - 119.88 x 61.29 (core 117.72 x 59.13)
-     - 24,584 placed cells without taps
-     - runs/2026-12-20-port-route2.rst, README status
+     - 24,964 placed cells without taps, 57.9% utilization
+     - runs/2026-12-21-signoff-clean.rst
 
 Inside the top, the partitions stand in one column on the west side, all in
 orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
 the north (y = 470.88 µm) and ``u_port7`` at the south (y = 2.16 µm),
 66.96 µm apart. The banks form two rows of eight from x = 202.23 µm, with the west bank of
 each pair mirrored (FN) so that both face the channel between them. These
-places were read from the top's final DEF of 641cc34.
+places were read from the top's final DEF.
 
 The top has pins on all four sides (``flow/fhrx/pins.tcl``):
 
@@ -64,7 +65,7 @@ and everything on ``core_clk`` (with its clock, reset and scan pins) faces the
 top's crossbar spine on its east edge (``flow/fhrx_port/pins.tcl``).
 
 The top routes signals on M1 to M7, and M8 and M9 carry only the supply.
-Its LEF (``final/fhrx.lef`` of 641cc34) obstructs M1 to M9 over the whole
+Its LEF (``final/fhrx.lef``) obstructs M1 to M9 over the whole
 die, so the chip reaches the block only at its pins.
 
 Clocks
@@ -105,21 +106,20 @@ count from the mean arrival of ``core_clk`` at the block's own port
 registers, so the chip's tree must feed the block's ``core_clk`` pin early by
 the block's insertion delay, as it would a large group of its own flops.
 The plan allows 595 ps from the pin to the flops of both levels. Flat timing
-of both levels on 641cc34 (``make flat-timing``, with the parasitics of the
-top's fourth whole sign-off run, runs/2026-12-21-top-input-eco.rst) gave at
-SS:
+of both levels (``make flat-timing``, with the netlists and parasitics of the
+clean run's whole sign-off runs) gave at SS:
 
 ::
 
-    core_clk insertion 561.0 ps, limit 595 ps
-    core_clk skew 75.5 ps, limit 100 ps
-    cfg_clk insertion 265.8 ps, limit 420 ps
-    rx_clk0 insertion in u_port0 166.4 ps, skew 11.5 ps
+    core_clk insertion 577.3 ps, limit 595 ps
+    core_clk skew 77.6 ps, limit 100 ps
+    cfg_clk insertion 191.6 ps, limit 420 ps
+    rx_clk0 insertion in u_port0 162.4 ps, skew 10.2 ps
 
 The top's Liberty views carry the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
-``final/fhrx_slow.lib`` of 641cc34 they span 254 to 289 ps and 647 to
-705 ps for ``core_clk`` over its slew table. The port budgets count from
+``final/fhrx_slow.lib`` they span 206 to 260 ps and 611 to 708 ps for
+``core_clk`` over its slew table. The port budgets count from
 the mean arrival, not from either bound. The four scheduled groups of
 registers, offset from the rest by up to 80 ps on purpose, do not change
 what the chip sees, since none of them is a port register. They are described in Firecrest-FHRX
@@ -244,21 +244,20 @@ feeds each rail at those pins.
      - Source
    * - Static IR drop, partition
      - 0.5%
-     - 0.096% (0.673 mV)
-     - runs/2026-12-20-port-signoff2.rst
+     - 0.091%
+     - runs/2026-12-21-signoff-clean.rst
    * - Static IR drop, top
      - 1.5%
-     - 0.57% on ``VDD``, 0.59% on ``VSS``
-     - runs/2026-12-21-top-signoff4.rst
+     - 1.06% on ``VDD``, 0.92% on ``VSS``
+     - runs/2026-12-21-signoff-clean.rst
    * - Power of one partition, workload run at TT
      -
-     - 5.91 mW
-     - runs/2026-12-20-port-signoff2.rst
+     - 5.87 mW
+     - runs/2026-12-21-signoff-clean.rst
    * - Power of the block, workload run at TT
      -
-     - 144.4 mW (97.13 mW without the partitions plus 8 x 5.908 mW)
-     - the top's power check with the partition's run beside it,
-       runs/2026-12-21-top-signoff4.rst
+     - 144.45 mW, the partitions counted with their own run's power
+     - runs/2026-12-21-signoff-clean.rst
 
 The workload is the activity of the bench's sustained run
 (``+test=workload``).
@@ -274,7 +273,7 @@ mode the test clock muxes put ``scan_clk`` at the root of every domain, and
 
 The block has 36 chains. Chain 4p + c belongs to partition p, and chains 32
 to 35 to the top. The lengths below are from the scan stitch's report in the
-placement log of each level on 641cc34.
+placement log of each level.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +295,7 @@ placement log of each level on 641cc34.
      - 149
 
 The longest chain, 4,632 registers, loads in 23.2 µs at the 200 MHz shift
-clock. ``make top-scan-sim`` shifted through all 36 chains of the layout of
-commit 12e22ec, whose chains 641cc34 keeps
-(runs/2026-12-21-top-route-scan-grid.rst). Shift timing is signed off at
+clock. ``make top-scan-sim`` shifted through all 36 chains of this layout. Shift timing is signed off at
 200 MHz with 2,000 ps outside the block for ``scan_in*``, ``scan_en`` and
 ``scan_out*`` (``constraints/fhrx_shift.sdc``).
 
@@ -379,16 +376,14 @@ definition and a manifest.
      - Layout
      - Sign-off
    * - ``fhrx_port``
-     - commit f274037, which the rebuild of 641cc34 placed bit for bit the
-       same
-     - SIGNOFF PASS, 27 checks (runs/2026-12-20-port-signoff2.rst), and
-       again on the GDS of 641cc34 (runs/2026-12-21-top-signoff4.rst)
+     - commit 86a456d
+     - SIGNOFF PASS, 27 checks (runs/2026-12-21-signoff-clean.rst)
    * - ``fhrx``
-     - commit 641cc34
-     - Not signed off. Its fourth whole run ended SIGNOFF FAIL with 28
-       checks passed and ``levels`` failed, for want of the partition's whole
-       run beside it (runs/2026-12-21-top-signoff4.rst). A whole run with the
-       partition's run beside it is still needed.
+     - commit 86a456d
+     - Not signed off. Its whole run ended SIGNOFF FAIL with 28 checks
+       passed and ``electrical`` failed on the slew of the ``scan_mode``
+       net to the core_clk mux select, 208.8 ps against 200 ps at SS
+       (runs/2026-12-21-signoff-clean.rst).
 
 Worst slacks of both levels are in the README's status table.
 
@@ -409,14 +404,15 @@ Open items in signoff/pending:
 
    * - Item
      - State
+   * - Slew on the ``scan_mode`` net at the top
+     - 208.8 ps at SS against 200 ps; the flow's repair does not see nets
+       held by case analysis.
+   * - Bank arbiter offsets
+     - +35.6 to +70.0 ps at SS against +60 ± 15 ps, on the pin registers of
+       banks 3, 7, 11 and 15.
    * - Total placed cells
-     - 268,021 without taps against about 202,000 planned
-       (runs/2026-12-21-top-route-scan-grid.rst, runs/2026-12-20-port-route2.rst)
-   * - ``cfg_clk`` against ``core_clk`` at the top's registers
-     - 132 ps at SS against the plan's 50 ps
-       (runs/2026-12-21-top-route-scan-grid.rst). The 2:1 paths hold, with
-       11.8 µm² of hold cells, and three trials at the clock tree did not
-       improve it (runs/2026-12-21-cfg-balance-trials.rst).
+     - 274,996 without taps against about 202,000 estimated; the plan's
+       Cell count corrects the planned size to about 275,000.
    * - Mutant 108 (the flow stage's byte count during a stall)
      - Argued unreachable at 1.0 GHz, not proved.
    * - Mutants 10 and 103 (input FIFO entry clock gates)

@@ -21,93 +21,123 @@ The RTL is frozen (doc/plan.rst, RTL freeze), and CI measures coverage.
 
 Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.72 x 59.13 µm of core (119.88 x 61.29 µm die) and the top
-`fhrx` at 511.06 x 534.33 µm. The partition's figures come from its layout
-of commit f274037 and its sign-off in runs/2026-12-20-port-signoff2.rst. The
-top's come from its layout of commit 641cc34 (runs/2026-12-21-top-route-scan-grid.rst,
-then the ECO of runs/2026-12-21-top-input-eco.rst), its fourth whole sign-off
-run (runs/2026-12-21-top-signoff4.rst) and our own checks on that layout, as
-each row names. Figures at SS include 5% OCV and the setup uncertainty.
+`fhrx` at 511.06 x 534.33 µm. Every figure below comes from the clean
+sign-off run of runs/2026-12-21-signoff-clean.rst: `make signoff` from an
+empty build folder on commit 86a456d, which built both layouts, ran the
+partition's whole sign-off, the top's whole sign-off with the partition's
+run beside it, and then our own checks and the hand-off views. Later commits
+change documents, records and signoff/pending, and the class names of the
+cell budget script; none of them changes a layout.
+Figures at SS include 5% OCV and the setup uncertainty.
 
-The partition `fhrx_port` is signed off: SIGNOFF PASS with 27 checks on its
-second layout (runs/2026-12-20-port-signoff2.rst). The top `fhrx` is not signed off. Its fourth whole run, on the layout of
-commit 641cc34 (runs/2026-12-21-top-signoff4.rst), ended SIGNOFF FAIL with 28
-checks passed and one failed: `levels`, which needs a whole run of the
-partition on the same GDS under `build/signoff/fhrx_port`. On the new machine
-that this run was made on, that folder held only a parasitics run of the
-partition, made for flat timing. The partition's layout is that of commit
-f274037, which its own whole run signed off. Every other check passed,
-among them the two that failed in the third run: port skew at SS is 46.5 ps
-against 50 ps, and static IR drop 0.57% on VDD and 0.59% on VSS against
-1.5%. Its power figure, 97.1 mW, leaves the partitions out, since each
-counts with its own run's power; with that run beside it, a run of the
-power check alone gave 144.4 mW. After the run, the partition's whole run
-on this GDS said SIGNOFF PASS again, and with it beside the top a run of `levels` alone
-(`--only levels`) passed the partition's item; the record gives both. A
-whole run of the top with the partition's run beside it, as `make signoff`
-orders them, is still needed for its SIGNOFF PASS, and nothing stands in
-signoff/pending for it. Its power figure will then differ from the one in
-runs/signoff.csv, so that run has to write its figures (`--record`).
+The partition `fhrx_port` is signed off: SIGNOFF PASS, 27 checks passed.
+
+The top `fhrx` is not signed off. Its whole run ended SIGNOFF FAIL, with
+28 checks passed and `electrical` failed: two pins of the net that
+carries `scan_mode` to the select input of the core_clk test clock mux have
+208.8 and 206.3 ps of slew at SS against 200 ps, in both modes. `scan_mode` is
+held by case analysis in every mode, so the flow's repair saw no transition on
+that net and left an INVx1 driving about 130 µm of wire. The same class of
+fault was fixed before for the mux's select inverter, which now stands beside
+the mux, but not for the wire that feeds it. The row `fhrx:electrical:slew/*/SS`
+in signoff/pending holds it. `levels` passed: the partition's run was beside
+the top's this time.
+
+Our own checks passed but one: the bank arbiter group of the skew schedule
+lies at +35.6 to +70.0 ps at SS against its plan of +60 ± 15 ps, because
+routing made the chains of banks 3, 7, 11 and 15 about 20 ps faster than
+estimated (`make offsets-fhrx`, `make skew-schedule`; row
+`bank_arbiter_offsets`). On a copy of the layout, the SRAM clock ECO extended
+to the arbiter chains brought the group to +51.5 to +70.0 ps. Neither fix is
+in this layout. Both need the top's layout and whole run again, about three
+and a half hours, which did not fit in this session.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Partition setup WNS, func, SS / TT / FF | 0 or more | +111.7 / +202.2 / +248.8 ps, TNS 0 | runs/2026-12-20-port-signoff2.rst |
-| Partition hold WNS, func, SS / TT / FF | 0 or more | +31.9 / +18.6 / +11.2 ps, TNS 0 | runs/2026-12-20-port-signoff2.rst |
-| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,848.0 / +11.2 ps | runs/2026-12-20-port-signoff2.rst |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +44.9 / +171.9 / +239.5 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
-| Top hold WNS, func, SS / TT / FF | 0 or more | +33.6 / +18.7 / +10.6 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
-| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +1,151.0 / +1,667.7 / +1,860.8 ps, hold +33.6 / +18.7 / +9.9 ps, TNS 0 | runs/2026-12-21-top-signoff4.rst |
-| Flat timing, func, SS / FF | 0 or more | setup +27.2 / +228.2 ps, hold +31.9 / +10.6 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +1,140.8 / +1,950.1 ps, hold +31.9 / +10.0 ps | `make flat-timing` |
-| core_clk insertion through the hierarchy | at most 595 ps | 561.0 ps | `make flat-timing` |
-| core_clk skew at unscheduled flops | 100 ps | 75.5 ps | `make flat-timing` |
-| cfg_clk insertion | at most 420 ps | 265.8 ps | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 11.5 ps, 166.8 ps | `make flat-timing` |
-| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +48.2 to +51.5 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -86.3 to -75.0 ps | `make offsets-fhrx` |
-| Scheduled offsets, bank arbiter (+60 ps), tracker bitmap (-40 ps) | within 15 ps | +52.6 to +68.2 ps, -50.9 to -37.5 ps | `make offsets-fhrx` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.55% / 5.73% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.7% / 1.1% | `make area-fhrx_port`, `area-fhrx` |
-| Partition utilization | 58% | 57.4% | `make area-fhrx_port` |
+| Partition setup WNS, func, SS / TT / FF | 0 or more | +64.6 / +176.8 / +231.0 ps, TNS 0 | sign-off |
+| Partition hold WNS, func, SS / TT / FF | 0 or more | +32.5 / +18.7 / +11.2 ps, TNS 0 | sign-off |
+| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,831.8 / +11.2 ps | sign-off |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +28.5 / +167.9 / +238.9 ps, TNS 0 | sign-off |
+| Top hold WNS, func, SS / TT / FF | 0 or more | +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +973.2 / +1,568.9 / +1,826.5 ps, hold +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
+| Data slew, partition / top, SS | at most 200 ps | 163.6 ps / 208.8 ps on the `scan_mode` net (open) | sign-off |
+| Fanout, partition / top | at most 32 | 28 / 32 at the top's clock root buffer | sign-off |
+| Clock slew, partition / top, TT | at most 60 ps | 41.8 / 53.9 ps | sign-off |
+| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 26.8 ps | sign-off |
+| Flat timing, func, SS / FF | 0 or more | setup +22.9 / +235.3 ps, hold +30.4 / +5.8 ps | `make flat-timing` |
+| Flat timing, shift, SS / FF | 0 or more | setup +977.2 / +1,894.0 ps, hold +31.1 / +6.3 ps | `make flat-timing` |
+| core_clk insertion through the hierarchy | at most 595 ps | 577.3 ps | `make flat-timing` |
+| core_clk skew at unscheduled flops | 100 ps | 77.6 ps | `make flat-timing` |
+| cfg_clk insertion | at most 420 ps | 191.6 ps | `make flat-timing` |
+| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 23.8 ps earlier | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 10.2 ps, 162.4 ps | `make flat-timing` |
+| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +46.1 to +49.3 ps | `make offsets-fhrx_port` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.1 to -77.2 ps | `make offsets-fhrx` |
+| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +35.6 to +70.0 ps (open) | `make offsets-fhrx` |
+| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -54.3 to -38.1 ps | `make offsets-fhrx` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.49% / 6.43% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.8% / 1.6% | `make area-fhrx_port`, `area-fhrx` |
+| Partition utilization | 58% | 57.9% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
-| Static IR drop, partition / top | 0.5% / 1.5% | 0.10% / 0.57% VDD, 0.59% VSS | sign-off runs |
-| DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off runs |
-| Port register skew at the top, SS | within 50 ps of the mean | 46.5 ps at u_sym.frame_scaled_q[10] | runs/2026-12-21-top-signoff4.rst |
-| Placed cells, both levels | about 202,000 | 268,021 without taps (open) | runs/2026-12-21-top-route-scan-grid.rst |
-| Partition cells at synthesis | planned 23,000, at most 69,000 | 19,340 (FLOW_ENTRIES = 16) | sign-off |
-| Top's own cells at synthesis | planned 36,000, at most 54,000 | 45,455 without buffers and ties (46,044 in all) | sign-off |
-| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 132 ps later (open) | runs/2026-12-21-top-route-scan-grid.rst |
+| Die area, partition / top | at most 7,350 / 273,100 µm² | 7,347.4 / 273,072.6 µm² | sign-off, goals |
+| Static IR drop, partition / top | 0.5% / 1.5% | 0.091% / 1.06% VDD, 0.92% VSS | sign-off |
+| Power on the workload, TT | | 5.87 mW a partition; 144.45 mW for the block | sign-off |
+| DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off |
+| Placed cells, both levels | about 202,000 (estimate) | 274,996 (8 x 24,964 + 75,284), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
+| Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,340 (19,007 without buffers and ties) | sign-off, size |
+| Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 45,455 without buffers and ties (46,044 in all), over twice the estimate | sign-off, size |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
 | REs lost at ingest (workload run) | 0 | 0 | bench, `+test=workload` |
 | Drain request to first RE | at most 7 cycles | 7 | bench, every run |
 | Partition output to bank write | at most 5 cycles | 4 | assertion in grid_xbar |
 | Bench runs | every run passes | 11 of 11 | sign-off, bench |
+| Gate-level runs, partition / top | every run passes | 22 of 22 / 22 of 22 | sign-off, gatesim |
 | Mutants caught, all and control | 85% and 70% | partition 86.7% and 70.0%; top 29/30 and 16/20 | sign-off, mutants |
 | Surviving mutants 94 and 104 | caught or shown equivalent | proved equivalent at their modules' outputs | `make mutant-proof` |
-| Line and branch coverage | 90% | 98.3% and 96.1% | runs/2026-12-20-port-signoff2.rst |
+| Line and branch coverage | 90% | partition 98.3% and 96.1%; top 98.8% and 97.1% | sign-off, coverage |
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 | No control output unknown after reset | none | 0 of 15 over 4,000 cycles | `make four-state` |
+| Hand-off timing models against their netlists | within 5 ps or 5% | worst 4.1 ps (partition), 0.9 ps (top) | `make handoff-models` |
 
-The rows of our own checks (`make ...`) were run on the layout of commit
-641cc34, flat timing with the netlist and parasitics of the top's fourth
-whole run and of a parasitics run of the partition (`--only parasitics`).
+Rows marked sign-off come from the whole runs of the clean sign-off; rows
+with a `make` target from our own checks in the same `make signoff`, on
+the same layouts.
 
-Open, each in signoff/pending with its figure: the total placed cell count;
-the balance of cfg_clk and core_clk at the top's registers (132 ps at SS in
-the flow's report, 124.8 ps in flat timing, against the plan's 50 ps), whose
-purpose, few hold cells on the 2:1 paths, is met with 11.8 µm² of them, and
-which three trials at the clock tree did not improve
-(runs/2026-12-21-cfg-balance-trials.rst); and three mutants that survive the
-bench. Two of them need a FIFO entry read a full rx_clk cycle after its
-write, which no traffic within the specification produced, and one (the flow
-stage's byte count during a stall, rtl/port_flow.sv line 341) needs the
-port's output held for about 25 cycles, which probes at 1.0 GHz never
-reached and which the workload run catches once the core period exceeds
-1.67 ns. These three are argued, not proved. The other two survivors, the
-parser's slot reload (94) and the drain's stream reload (104), are proved
-equivalent by `make mutant-proof` at their modules' outputs. For 94,
-rec_slot is compared only while rec_valid is asserted, because the flow
-stage uses the slot only in a valid header record, as read from
-rtl/port_flow.sv.
+Open, each in signoff/pending with its figure and cause: the top's slew on
+the `scan_mode` net (above); the bank arbiter offsets (above); the total
+placed cell count, 274,996 against the estimate of about 202,000, whose
+breakdown by unit and by the cells the layout adds stands in the plan
+(Cell count), which corrects the planned size to about 275,000; and three
+mutants that survive the bench. Two of them, 10 and 103, need a FIFO entry
+read a full rx_clk cycle after its write or a full FIFO, and one, 108 (the
+flow stage's byte count during a stall, rtl/port_flow.sv line 341), needs
+the port's output held for about 25 cycles. No run within the specification
+reached either, a stress run with all eight ports in step and two drains at
+once included, and a proof of 10 and 103 at the FIFO's outputs stayed
+undecided after 600 s. These three are argued, not proved. The other two
+survivors, the parser's slot reload (94) and the drain's stream reload
+(104), are proved equivalent by `make mutant-proof` at their modules'
+outputs. For 94, rec_slot is compared only while rec_valid is asserted,
+because the flow stage uses the slot only in a valid header record, as read
+from rtl/port_flow.sv.
+
+Near their bars, with margin less than 10%: the top's clock tree root
+buffer at a fanout of 32 (the top's placement and tree keep sign-off's own
+limit of 32, while the flow's repair of logic works to 28), and the divider's
+clock slew at 53.9 ps of 60 at TT. Hold at FF is about 11 ps, the flow's
+10 ps margin; in flat timing it is 5.8 ps. The partition's utilization is
+57.9% of its specified 58%.
+
+The balance of cfg_clk and core_clk, open since the first layout, now meets
+the plan: cfg_clk reaches the top's registers 23.8 ps before core_clk in
+flat timing (19.4 ps in the run's mean arrivals, 519.7 against 539.1 ps).
+
+The hand-off views of both levels (`make handoff`) are built from these
+layouts into `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF,
+netlists with and without physical cells, SPEF, the SDC of both modes, the
+scan chain definition and a manifest with checksums. The integration notes
+are in doc/integration.rst, and the skew schedule in doc/skew_schedule.rst.
+No release has been made. The top is not signed off.
 
 ## Building
 
@@ -117,13 +147,16 @@ partition through placement with its checks and its equivalence proof,
 early sign-off runs of both levels, and the proofs that two surviving
 mutants are equivalent (`make mutant-proof`). `make model` runs the reference models
 (outside CI). `make signoff` rebuilds both levels from the checkout to GDS
-with their hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF),
-runs the sign-off command on each level, and then our own checks: scan shift
-through every chain of both levels, the four-state check, scheduled offsets,
-hold-buffer area by group, SLVT share, utilization and channel widths, and
-flat timing, each with its damaged-input case. On this machine the layout
-of both levels took under ten minutes from an empty build folder, and the
-top's whole sign-off run took about three and a quarter hours at `-j 14`.
+with their views, runs the sign-off command on each level with `--record`
+at `-j 14`, which writes the figures into runs/signoff.csv, and then our own
+checks: scan shift through every chain of both levels, the four-state check,
+scheduled offsets and the skew schedule tables, hold-buffer area by group,
+SLVT share, utilization and channel widths, flat timing, the mutant proofs
+and the cell budget, each with its damaged-input case. Last it builds the
+hand-off views and checks their timing models (`make handoff`,
+`make handoff-models`). On this machine the layout of both levels took about
+ten minutes from an empty build folder, the partition's whole run about 13
+minutes and the top's about three hours, and the rest about ten minutes.
 Build output goes to `build/`, which may be a link to a cache folder.
 
 The project needs, beside the OpenROAD flow scripts and the ASAP7 platform
