@@ -43,14 +43,14 @@ the mux, but not for the wire that feeds it. The row `fhrx:electrical:slew/*/SS`
 in signoff/pending holds it. `levels` passed: the partition's run was beside
 the top's this time.
 
-Our own checks passed but one: the bank arbiter group of the skew schedule
+Our own checks passed but for one group of the skew schedule, on which
+`make offsets-fhrx` and `make skew-schedule` both fail: the bank arbiter group
 lies at +35.6 to +70.0 ps at SS against its plan of +60 ± 15 ps, because
 routing made the chains of banks 3, 7, 11 and 15 about 20 ps faster than
-estimated (`make offsets-fhrx`, `make skew-schedule`; row
-`bank_arbiter_offsets`). On a copy of the layout, the SRAM clock ECO extended
+estimated (row `bank_arbiter_offsets`). On a copy of the layout, the SRAM clock ECO extended
 to the arbiter chains brought the group to +51.5 to +70.0 ps. Neither fix is
 in this layout. Both need the top's layout and whole run again, about three
-and a half hours, which did not fit in this session.
+and a half hours, which have not been run yet.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
