@@ -317,3 +317,7 @@ What failed or went unchecked
 - The hand-off timing models were compared with timing of their own level
   only, not with the flat timing of both levels.
 - The layout picture ``runs/fhrx_route.png`` is of this layout.
+
+CI from a clean clone with an empty HOME passed on commit 86a456d in
+1,246 s, beside the top's whole run, and on commit 89b2f0c, the last commit
+that changes what CI runs, in 924 s.
