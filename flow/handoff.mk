@@ -6,7 +6,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := fhrx_port fhrx
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_BUDGET_SCRIPT := /opt/signoff/sdc.tcl
 HANDOFF_RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
 
 # Each level's signed-off database and final views. These are only read:
@@ -63,7 +63,7 @@ $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/write_spe
 # Constraints of each mode in one file
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/flatten_sdc.tcl
 	LIBERTY_FILES="$(call HANDOFF_LIBS_$(1),slow)" CORNER=slow DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb \
-	  SPEF_FILE=$$< SDC_FILE=constraints/$(1)_$$*.sdc SDC_HELPER=$(HANDOFF_SDC_HELPER) OUTPUT_FILE=$$@ \
+	  SPEF_FILE=$$< SDC_FILE=constraints/$(1)_$$*.sdc BUDGET_SCRIPT=$(HANDOFF_BUDGET_SCRIPT) OUTPUT_FILE=$$@ \
 	  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/flatten_sdc.tcl >$(HANDOFF)/$(1)/sdc_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; exit 1; }
 

@@ -1,7 +1,7 @@
 # One SDC file of a level and mode as signed off: sourced files inlined, and
 # the port budgets' clock references resolved on the routed layout
 
-set helper $::env(SDC_HELPER)
+set budget_script $::env(BUDGET_SCRIPT)
 
 # Text of a constraints file with every sourced file in its place
 proc inline {file depth} {
@@ -12,8 +12,8 @@ proc inline {file depth} {
   set lines {}
   while {[gets $text line] >= 0} {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
-      if {$sourced eq $::helper} {
-        lappend lines "# (sign-off helper $sourced resolved below)" @HELPER@
+      if {$sourced eq $::budget_script} {
+        lappend lines "# (port budget script $sourced resolved below)" @BUDGETS@
       } elseif {![file readable $sourced]} {
         utl::error FLW 912 "$file sources $sourced, which can't be read."
       } else {
@@ -37,9 +37,9 @@ read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The helper picks, for each clock, the register whose clock arrival is
+# The budget script picks, for each clock, the register whose clock arrival is
 # nearest the mean of the tree. The pick goes into the file as a table, so
-# that it reads without the helper.
+# that it reads without the budget script.
 set references {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set options [at_mean_arrival $clock]
@@ -72,7 +72,7 @@ lappend resolved "}" \
 set output [open $::env(OUTPUT_FILE) w]
 puts $output "# [file tail $::env(SDC_FILE)] with its sourced files inlined"
 foreach line $lines {
-  if {$line eq "@HELPER@"} {
+  if {$line eq "@BUDGETS@"} {
     puts $output [join $resolved \n]
   } else {
     puts $output $line

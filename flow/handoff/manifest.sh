@@ -28,7 +28,7 @@ fi
   if [ "$level" = fhrx ]; then
     echo "The SRAM bank fakeram7_2048x39 is an empty cell in $level.gds, since the kit has no layout for it."
   fi
-  echo "The SDC files resolve the sign-off helper's port budget references at the slow corner."
+  echo "The SDC files resolve the port budget script's reference registers at the slow corner."
   echo
   printf '%-32s %12s  %s\n' file bytes sha256
   for file in $(cd "$folder" && ls | grep -v -x -e manifest.txt -e model_check.txt -e handoff.inputs -e 'timing_.*' -e 'case_.*' -e model_wrapper.v -e '.*\.log' | sort); do
