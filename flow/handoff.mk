@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and a check of their timing models
 
-.PHONY: handoff handoff-models handoff-models-cases
+.PHONY: handoff handoff-models handoff-models-cases handoff-models-flat handoff-models-flat-cases
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := fhrx_port fhrx
@@ -157,6 +157,140 @@ handoff-models-cases: $(HANDOFF)/fhrx_port/manifest.txt
 	    echo "FAIL: the model check passed $$case"; status=1; \
 	  else \
 	    echo "Rejected as expected: $$case"; grep -h FAIL $(HANDOFF)/fhrx_port/case_$$name.check 2>/dev/null; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The partition's timing models against the same pins timed flat in the
+# top, with the partition linked as its netlist and its own parasitics, at
+# the same tolerance. The flat session also writes the slews at each
+# instance's data and clock pins and the top's load on its outputs, and
+# the model is timed again at exactly those, so both sides read the same
+# table entries. That comparison is the verdict. The one against the
+# figures of handoff-models, at ideal input edges and the electrical SDC's
+# loads, is reported for information only.
+HANDOFF_FLAT_INSTANCES := u_port0 u_port7
+HANDOFF_FLAT_TIMEOUT := 900
+HANDOFF_FLAT_TOP_RUN = $(BUILD)/signoff/fhrx
+HANDOFF_FLAT_PARTITION_RUN = $(BUILD)/signoff/fhrx_port
+HANDOFF_FLAT_SDC := constraints/fhrx_func.sdc constraints/fhrx_flat.sdc
+HANDOFF_FLAT_RC_slow := SS
+HANDOFF_FLAT_RC_typical := TT
+HANDOFF_FLAT_RC_fast := FF
+HANDOFF_FLAT_LIBS = $(subst _SS_,_$(HANDOFF_FLAT_RC_$(1))_,$(SLOW_LIBS)) $(BANK_LIB)
+
+# Files of instance u_port0 keep the bare corner name, others add theirs
+handoff_flat_file = $(HANDOFF)/fhrx_port/$(1)$(if $(filter u_port0,$(2)),,_$(2)).txt
+handoff_flat_result = $(call handoff_flat_file,flat_$(1),$(2))
+handoff_flat_conditions = $(call handoff_flat_file,flat_$(1)_conditions,$(2))
+handoff_flat_model = $(call handoff_flat_file,flat_model_$(1),$(2))
+
+# $(call handoff_flat_session,CORNER) times every listed instance flat at one corner
+define handoff_flat_session
+CORNER=$(1) LIBERTY_FILES="$(call HANDOFF_FLAT_LIBS,$(1))" TOP_MODULE=fhrx PARTITION_MODULE=fhrx_port \
+  TOP_NETLIST=$(HANDOFF_FLAT_TOP_RUN)/layout/final.v TOP_PARASITICS=$(HANDOFF_FLAT_TOP_RUN)/parasitics/$(HANDOFF_FLAT_RC_$(1)).spef \
+  PARTITION_NETLIST=$(HANDOFF_FLAT_PARTITION_RUN)/layout/final.v \
+  PARTITION_PARASITICS=$(HANDOFF_FLAT_PARTITION_RUN)/parasitics/$(HANDOFF_FLAT_RC_$(1)).spef \
+  SDC_FILES="$(HANDOFF_FLAT_SDC)" INSTANCES="$(HANDOFF_FLAT_INSTANCES)" \
+  RESULT_FILES="$(foreach instance,$(HANDOFF_FLAT_INSTANCES),$(call handoff_flat_result,$(1),$(instance)))" \
+  CONDITION_FILES="$(foreach instance,$(HANDOFF_FLAT_INSTANCES),$(call handoff_flat_conditions,$(1),$(instance)))" \
+  INPUTS="$(HANDOFF_INPUTS_fhrx_port)" OUTPUTS="$(HANDOFF_OUTPUTS_fhrx_port)" \
+  timeout $(HANDOFF_FLAT_TIMEOUT) $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/model_flat.tcl \
+  >$(HANDOFF)/fhrx_port/flat_$(1).log 2>&1
+endef
+
+# $(call handoff_flat_model_session,CORNER,MODEL_LIB,CONDITIONS,RESULT) times a model at one instance's conditions
+define handoff_flat_model_session
+LEVEL=fhrx_port LIBERTY_FILES="$(call HANDOFF_LIBS_fhrx_port,$(1))" MODEL_LIB=$(2) CONDITIONS_FILE=$(3) \
+  NETLIST_FILE=$(HANDOFF)/fhrx_port/fhrx_port.v ELECTRICAL_SDC=constraints/fhrx_port_electrical.sdc \
+  WRAPPER_FILE=$(HANDOFF)/fhrx_port/flat_model_wrapper.v CLOCKS="$(HANDOFF_CLOCKS_fhrx_port)" \
+  INPUTS="$(HANDOFF_INPUTS_fhrx_port)" OUTPUTS="$(HANDOFF_OUTPUTS_fhrx_port)" RESULT_FILE=$(4) \
+  timeout $(HANDOFF_FLAT_TIMEOUT) $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/model_conditions.tcl \
+  >$(4).log 2>&1
+endef
+
+# $(call handoff_flat_corner,CORNER) times one corner and adds each instance's comparisons to the reports
+define handoff_flat_corner
+ideal_model=$(HANDOFF)/fhrx_port/timing_model_$(1).txt; \
+rm -f $(foreach instance,$(HANDOFF_FLAT_INSTANCES),$(call handoff_flat_result,$(1),$(instance)) \
+  $(call handoff_flat_conditions,$(1),$(instance)) $(call handoff_flat_model,$(1),$(instance))); \
+$(call handoff_flat_session,$(1)); result=$$?; \
+grep -h '^FAIL' $(HANDOFF)/fhrx_port/flat_$(1).log; \
+if [ $$result -ne 0 ]; then echo "FAIL: fhrx_port $(1) flat timing ended with exit $$result, see $(HANDOFF)/fhrx_port/flat_$(1).log"; status=1; fi; \
+$(foreach instance,$(HANDOFF_FLAT_INSTANCES), \
+  flat=$(call handoff_flat_result,$(1),$(instance)); \
+  conditions=$(call handoff_flat_conditions,$(1),$(instance)); \
+  model=$(call handoff_flat_model,$(1),$(instance)); \
+  label="$$(printf '%-7s %s' $(1) $(instance))"; \
+  if [ -s $$conditions ]; then \
+    $(call handoff_flat_model_session,$(1),$(HANDOFF)/fhrx_port/fhrx_port_$(1).lib,$$conditions,$$model) \
+      || { grep -h '^FAIL' $$model.log; echo "FAIL: fhrx_port $(1) $(instance) model timing, see $$model.log"; status=1; }; \
+  fi; \
+  if [ -s $$flat ] && [ -s $$model ]; then \
+    tclsh flow/handoff/model_compare.tcl $$flat $$model "$$label" $$report || status=1; \
+  else \
+    echo "FAIL: fhrx_port $(1) $(instance) has no figures to compare"; status=1; \
+  fi; \
+  if [ -s $$flat ] && [ -s $$ideal_model ]; then \
+    tclsh flow/handoff/model_compare.tcl $$flat $$ideal_model "$$label" $$ideal; \
+  else \
+    echo "$$label: not compared, no flat figures or none in $$ideal_model" >>$$ideal; \
+  fi;)
+endef
+
+handoff-models-flat:
+	@test -n "$(LAYOUT_EXE)" || { echo "FAIL: no layout tool"; exit 1; }
+	@status=0; \
+	report=$(HANDOFF)/fhrx_port/flat_model_check.txt; \
+	ideal=$(HANDOFF)/fhrx_port/flat_model_check_ideal.txt; \
+	printf '%-7s %-7s %-16s %-10s %-16s %9s %9s %8s  %s\n' corner instance figure clock port flat model diff verdict >$$report; \
+	printf '%-7s %-7s %-16s %-10s %-16s %9s %9s %8s  %s\n' corner instance figure clock port flat model diff limit >$$ideal; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_flat_corner,$(corner))) \
+	{ echo; echo "For information only, not part of the verdict: the model as handoff-models timed it,"; \
+	  echo "at ideal input edges and the electrical SDC's loads"; \
+	  sed -e 's/  FAIL$$/  over/' -e 's/  pass$$/  within/' $$ideal; } >>$$report; \
+	cat $$report; \
+	if [ $$status -eq 0 ]; then \
+	  echo "Timing models match flat timing within 5 ps or 5% at the flat slews and loads"; \
+	else \
+	  echo "FAIL: timing models differ from flat timing or could not be compared"; exit 1; \
+	fi
+
+# Each damaged model in tests/cases/handoff/flat (a sed script on the
+# partition's slow model) is timed at the slow corner's conditions of
+# u_port0 and must fail more figures against its flat timing than the
+# model as written does. The flat figures, conditions and model figures
+# are those of the last handoff-models-flat.
+handoff-models-flat-cases:
+	@test -n "$(LAYOUT_EXE)" || { echo "FAIL: no layout tool"; exit 1; }
+	@flat=$(call handoff_flat_result,slow,u_port0); \
+	conditions=$(call handoff_flat_conditions,slow,u_port0); \
+	model=$(call handoff_flat_model,slow,u_port0); \
+	test -s $$flat && test -s $$conditions && test -s $$model \
+	  || { echo "FAIL: no flat figures, conditions or model figures at the slow corner, run handoff-models-flat"; exit 1; }; \
+	rm -f $(HANDOFF)/fhrx_port/flat_case_clean.check; \
+	tclsh flow/handoff/model_compare.tcl $$flat $$model slow $(HANDOFF)/fhrx_port/flat_case_clean.check; \
+	clean=$$(grep -c 'FAIL' $(HANDOFF)/fhrx_port/flat_case_clean.check); \
+	status=0; \
+	for case in tests/cases/handoff/flat/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  lib=$(HANDOFF)/fhrx_port/flat_case_$$name.lib; \
+	  damaged=$(HANDOFF)/fhrx_port/flat_case_$$name.txt; \
+	  check=$(HANDOFF)/fhrx_port/flat_case_$$name.check; \
+	  sed -f $$case $(HANDOFF)/fhrx_port/fhrx_port_slow.lib >$$lib; \
+	  if cmp -s $$lib $(HANDOFF)/fhrx_port/fhrx_port_slow.lib; then \
+	    echo "FAIL: $$case leaves the model unchanged"; status=1; continue; \
+	  fi; \
+	  rm -f $$damaged $$check; \
+	  $(call handoff_flat_model_session,slow,$$lib,$$conditions,$$damaged); \
+	  if [ -s $$damaged ]; then tclsh flow/handoff/model_compare.tcl $$flat $$damaged slow $$check; fi; \
+	  failed=$$(grep -c 'FAIL' $$check 2>/dev/null); \
+	  if [ "$${failed:-0}" -gt "$$clean" ]; then \
+	    echo "Rejected as expected: $$case"; grep -h FAIL $$check | grep -v -x -F -f $(HANDOFF)/fhrx_port/flat_case_clean.check; \
+	  elif [ -s $$damaged ]; then \
+	    echo "FAIL: the flat model check passed $$case"; status=1; \
+	  else \
+	    echo "FAIL: $$case could not be timed, see $$damaged.log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -61,7 +61,7 @@ signoff:
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; \
-	for step in handoff handoff-models handoff-models-cases; do \
+	for step in handoff handoff-models handoff-models-cases handoff-models-flat handoff-models-flat-cases; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL: $$step"; status=1; }; \
 	done; \
