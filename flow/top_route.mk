@@ -36,7 +36,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/route.inputs: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	@$(HASH_INPUTS) $@ $< $(LAYOUT_TOP_ROUTE_HOOK) $(LAYOUT_ROUTE_HOOK) \
-	  flow/fhrx/sram_clock_eco.tcl flow/fhrx/port_buffers.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv $(TOP_SDC) LAYOUT=$(LAYOUT_VERSION)
+	  flow/fhrx/sram_clock_eco.tcl flow/fhrx/port_buffers.tcl flow/fhrx/case_net_repair.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv $(TOP_SDC) LAYOUT=$(LAYOUT_VERSION)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,21 +1,25 @@
-# SRAM clock pins retuned on the routed top, before the repair on extracted
-# wires
+# SRAM clock pins and bank arbiter chains retuned on the routed top, before
+# the repair on extracted wires
 #
 # The skew schedule is built after the clock tree on placement estimates,
 # within 8 ps of each plan at SS. Routing then moves the tree and the chains
 # by different amounts: in the fifth top run the core_clk registers came
 # 40 ps earlier than estimated and the SRAM chains 53 ps, and the SRAM clock
 # pins ended at -111.1 to -73.8 ps against their plan of -80 ps, eight of
-# them more than 15 ps early. Each SRAM's chain ends in a driver beside the
-# pin. A pin that misses its plan by more than the tolerance gets a pad ahead
-# of that driver, or its pad is changed or taken out, and the touched nets
-# are routed again in an incremental session. The pins are measured again on
-# new extraction after each round. Needs the procs of skew_schedule.tcl.
+# them more than 15 ps early. In the clean sign-off run of commit 86a456d the
+# bank arbiter group, whose chains were not retuned, lay at +35.6 to +70.0 ps
+# against +60 ps: the pin registers of banks 3, 7, 11 and 15 came about
+# 20 ps earlier than at the tree. Each group is retuned in turn. A chain's
+# last driver, beside its pins, is tuned to the mean miss of the pins that it
+# clocks: one that misses its plan by more than the tolerance gets a pad
+# ahead of it, or its pad is changed or taken out, and the touched nets are
+# routed again in an incremental session. The pins are measured again on new
+# extraction after each round. Needs the procs of skew_schedule.tcl.
 
 set ::sram_eco_tolerance 5.0
 set ::sram_eco_rounds 3
 set ::sram_eco_least_pad 8.0
-set ::sram_eco_group sram_clock
+set ::sram_eco_groups {sram_clock bank_arbiter}
 
 proc sram_eco_master {cell} {
   set master [[ord::get_db] findMaster [skew_lib_cell $cell]]
@@ -72,7 +76,7 @@ proc sram_eco_report {misses round} {
           [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst]
 }
 
-proc retune_sram_clocks {} {
+proc retune_scheduled_clocks {eco_group} {
   set scene [skew_scene SS]
   set scheduled {}
   set pins {}
@@ -81,16 +85,16 @@ proc retune_sram_clocks {} {
     lassign $row group row_offset patterns
     foreach pin [skew_endpoints $group $patterns] {
       dict set scheduled [get_full_name $pin] $group
-      if {$group eq $::sram_eco_group} {
+      if {$group eq $eco_group} {
         lappend pins $pin
       }
     }
-    if {$group eq $::sram_eco_group} {
+    if {$group eq $eco_group} {
       set offset $row_offset
     }
   }
   if {![llength $pins]} {
-    error "SRAM clock ECO: the schedule has no $::sram_eco_group pins at the top"
+    error "SRAM clock ECO: the schedule has no $eco_group pins at the top"
   }
 
   # The pads are the schedule's, freed as there
@@ -110,11 +114,26 @@ proc retune_sram_clocks {} {
   for {set round 1} {$round <= $::sram_eco_rounds} {incr round} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     set misses [sram_eco_misses $scheduled $pins $offset $scene]
+    puts -nonewline "$eco_group: "
     sram_eco_report $misses $round
-    set todo {}
+
+    # A chain's last driver may clock several pins, which move together:
+    # the driver is tuned to their mean miss. Tree buffers are left alone.
+    set by_driver {}
+    set drivers {}
     dict for {pin miss} $misses {
+      set driver [[skew_driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      if {![string match skew_* [$driver getName]] && ![string match sram_eco_* [$driver getName]]} {
+        continue
+      }
+      dict lappend by_driver [$driver getName] $miss
+      dict set drivers [$driver getName] $driver
+    }
+    set todo {}
+    dict for {name values} $by_driver {
+      set miss [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       if {abs($miss) > $::sram_eco_tolerance} {
-        lappend todo $pin $miss
+        lappend todo [dict get $drivers $name] $miss
       }
     }
     if {![llength $todo] || $round == $::sram_eco_rounds} {
@@ -122,16 +141,15 @@ proc retune_sram_clocks {} {
     }
 
     global_route -start_incremental
-    foreach {pin miss} $todo {
-      set driver [[skew_driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    foreach {driver miss} $todo {
       set pad [sram_eco_pad_of $driver]
       set now [expr {$pad eq "" ? 0.0 : [dict get $::skew_pad_delays [sram_eco_pad_cell $pad]]}]
       set wanted [expr {$now - $miss}]
       if {$pad eq "" && $wanted < $::sram_eco_least_pad} {
         if {$miss > 0} {
-          puts [format "SRAM clock ECO: warning, %s is %.1f ps late and has no pad to take out" [get_full_name $pin] $miss]
+          puts [format "SRAM clock ECO: warning, %s is %.1f ps late and has no pad to take out" [$driver getName] $miss]
         } else {
-          puts [format "SRAM clock ECO: %s is %.1f ps early, less than the least pad" [get_full_name $pin] $miss]
+          puts [format "SRAM clock ECO: %s is %.1f ps early, less than the least pad" [$driver getName] $miss]
         }
         continue
       }
@@ -175,5 +193,11 @@ proc retune_sram_clocks {} {
   if {[llength $barred]} {
     set_dont_use $barred
   }
-  puts "SRAM clock ECO: $edits edits in [expr {min($round, $::sram_eco_rounds)}] rounds"
+  puts "SRAM clock ECO: $eco_group, $edits edits in [expr {min($round, $::sram_eco_rounds)}] rounds"
+}
+
+proc retune_sram_clocks {} {
+  foreach group $::sram_eco_groups {
+    retune_scheduled_clocks $group
+  }
 }
