@@ -1,9 +1,10 @@
 # Repair on extracted wires after detailed routing at the top, run by the
-# flow scripts as their POST_DETAIL_ROUTE_TCL hook: the SRAM clock pins
-# retuned on the routed database, then the partition's repair, with a hold
-# reserve at the ports, and last the port buffers that repair took out
+# flow scripts as their POST_DETAIL_ROUTE_TCL hook: the SRAM clock pins and
+# the bank arbiter chains retuned on the routed database, then the
+# partition's repair, with a hold reserve at the ports, the port buffers that
+# repair took out, and last the slew of the nets behind scan_mode and scan_en
 
-# SRAM clock ECO
+# Scheduled clock ECO: SRAM clock pins and bank arbiter chains
 set_propagated_clock [all_clocks]
 source flow/common/skew_schedule.tcl
 source flow/fhrx/sram_clock_eco.tcl
@@ -53,3 +54,8 @@ source tools/route_repair.tcl
 # Port buffers, after the last repair
 source flow/fhrx/port_buffers.tcl
 mend_port_buffers
+
+# Slew of the nets behind the constant test inputs, with their case analysis
+# lifted for the repair and set back after it
+source flow/fhrx/case_net_repair.tcl
+repair_case_held_nets {scan_mode 0 scan_en 0}
