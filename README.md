@@ -25,9 +25,15 @@ Both levels are laid out to GDS from this checkout, the partition
 sign-off run of runs/2026-12-21-signoff-clean.rst: `make signoff` from an
 empty build folder on commit 86a456d, which built both layouts, ran the
 partition's whole sign-off, the top's whole sign-off with the partition's
-run beside it, and then our own checks and the hand-off views. Later commits
-change documents, records and signoff/pending, and the class names of the
-cell budget script; none of them changes a layout.
+run beside it, and then our own checks and the hand-off views. Commits up to
+b1b186a change documents, records and signoff/pending, and the class names
+of the cell budget script; none of them changes a layout. Commit 5cb3599
+changes the top's route repair: it retunes the bank arbiter chains after
+routing and repairs the slew of the `scan_mode` net with its case analysis
+lifted. On that layout a trial sign-off run of slack and electrical alone
+passed every item (worst data slew 162.7 ps, setup at SS +21.8 ps, hold at
+FF +11.0 ps), and `make offsets-fhrx` put the bank arbiter group at +51.5 to
++70.0 ps. The next whole `make signoff` measures it in full.
 Figures at SS include 5% OCV and the setup uncertainty.
 
 The partition `fhrx_port` is signed off: SIGNOFF PASS, 27 checks passed.
