@@ -238,6 +238,55 @@ $(foreach instance,$(HANDOFF_FLAT_INSTANCES), \
   fi;)
 endef
 
+# The top's own timing models against the top timed flat, with every
+# partition linked as its netlist and its own parasitics. The flat session
+# takes the figures of handoff-models at the same ports, under the same
+# constraints and clock reference, so its figures compare directly with the
+# model's. The netlist side of handoff-models, which links the partition
+# as its model, is shown beside them for information.
+HANDOFF_FLAT_TOP_REPORT = $(HANDOFF)/fhrx/flat_model_check.txt
+
+# $(call handoff_flat_top_session,CORNER) times the top flat at one corner
+define handoff_flat_top_session
+SIDE=flat LEVEL=fhrx LIBERTY_FILES="$(call HANDOFF_FLAT_LIBS,$(1))" PARTITION_MODULE=fhrx_port \
+  NETLIST_FILE=$(HANDOFF_FLAT_TOP_RUN)/layout/final.v SPEF_FILE=$(HANDOFF_FLAT_TOP_RUN)/parasitics/$(HANDOFF_FLAT_RC_$(1)).spef \
+  PARTITION_NETLIST=$(HANDOFF_FLAT_PARTITION_RUN)/layout/final.v \
+  PARTITION_PARASITICS=$(HANDOFF_FLAT_PARTITION_RUN)/parasitics/$(HANDOFF_FLAT_RC_$(1)).spef SDC_FILE=constraints/fhrx_func.sdc \
+  CLOCKS="$(HANDOFF_CLOCKS_fhrx)" INPUTS="$(HANDOFF_INPUTS_fhrx)" OUTPUTS="$(HANDOFF_OUTPUTS_fhrx)" \
+  RESULT_FILE=$(HANDOFF)/fhrx/flat_$(1).txt \
+  timeout $(HANDOFF_FLAT_TIMEOUT) $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/model_timing.tcl \
+  >$(HANDOFF)/fhrx/flat_$(1).log 2>&1
+endef
+
+# $(call handoff_flat_top_model_session,CORNER,MODEL_LIB,RESULT) times a top model as handoff-models does
+define handoff_flat_top_model_session
+SIDE=model LEVEL=fhrx LIBERTY_FILES="$(call HANDOFF_LIBS_fhrx,$(1))" MODEL_LIB=$(2) \
+  NETLIST_FILE=$(HANDOFF)/fhrx/fhrx.v ELECTRICAL_SDC=constraints/fhrx_electrical.sdc \
+  WRAPPER_FILE=$(HANDOFF)/fhrx/flat_model_wrapper.v CLOCKS="$(HANDOFF_CLOCKS_fhrx)" \
+  INPUTS="$(HANDOFF_INPUTS_fhrx)" OUTPUTS="$(HANDOFF_OUTPUTS_fhrx)" RESULT_FILE=$(3) \
+  timeout $(HANDOFF_FLAT_TIMEOUT) $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/model_timing.tcl \
+  >$(3).log 2>&1
+endef
+
+# $(call handoff_flat_top_corner,CORNER) times the top flat at one corner and compares it with both sides of handoff-models
+define handoff_flat_top_corner
+flat=$(HANDOFF)/fhrx/flat_$(1).txt; \
+model=$(HANDOFF)/fhrx/timing_model_$(1).txt; \
+netlist=$(HANDOFF)/fhrx/timing_netlist_$(1).txt; \
+rm -f $$flat; \
+$(call handoff_flat_top_session,$(1)); result=$$?; \
+grep -h '^FAIL' $(HANDOFF)/fhrx/flat_$(1).log; \
+if [ $$result -ne 0 ]; then echo "FAIL: fhrx $(1) flat timing ended with exit $$result, see $(HANDOFF)/fhrx/flat_$(1).log"; status=1; fi; \
+if [ -s $$model ] && [ ! $$model -nt $(HANDOFF)/fhrx/fhrx_$(1).lib ]; then \
+  echo "FAIL: $$model is older than the top's $(1) model, run handoff-models"; status=1; \
+elif [ -s $$flat ] && [ -s $$model ]; then \
+  tclsh flow/handoff/model_compare.tcl $$flat $$model $(1) $$top_rows || status=1; \
+else \
+  echo "FAIL: fhrx $(1) has no flat or model figures to compare"; status=1; \
+fi; \
+if [ -s $$flat ] && [ -s $$netlist ]; then tclsh flow/handoff/model_compare.tcl $$flat $$netlist $(1) $$top_netlist; fi;
+endef
+
 handoff-models-flat:
 	@test -n "$(LAYOUT_EXE)" || { echo "FAIL: no layout tool"; exit 1; }
 	@status=0; \
@@ -250,6 +299,22 @@ handoff-models-flat:
 	  echo "at ideal input edges and the electrical SDC's loads"; \
 	  sed -e 's/  FAIL$$/  over/' -e 's/  pass$$/  within/' $$ideal; } >>$$report; \
 	cat $$report; \
+	top_rows=$(HANDOFF)/fhrx/flat_model_rows.txt; \
+	top_netlist=$(HANDOFF)/fhrx/flat_netlist_rows.txt; \
+	rm -f $$top_rows $$top_netlist; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_flat_top_corner,$(corner))) \
+	{ printf '%-7s %-16s %-10s %-16s %9s %9s %8s  %-7s %9s %8s\n' corner figure clock port flat model diff verdict netlist diff; \
+	  touch $$top_rows $$top_netlist; \
+	  awk 'FILENAME == ARGV[1] { if (NF == 8) netlist[$$1 " " $$2 " " $$3 " " $$4] = $$6 " " $$7; next } \
+	    { key = $$1 " " $$2 " " $$3 " " $$4 } \
+	    NF == 8 && key in netlist { split(netlist[key], side, " "); printf "%-90s %9s %8s\n", $$0, side[1], side[2]; next } \
+	    { print }' $$top_netlist $$top_rows; \
+	  echo; echo "The verdict is the model's against flat timing. The last two columns are for information only:"; \
+	  echo "the top's netlist with the partition linked as its model, as handoff-models timed it, and its difference from flat."; \
+	  echo "That side reads the top's parasitics of the hand-off views, from the kit's one RC corner, where flat reads"; \
+	  echo "the sign-off run's parasitics of each corner."; \
+	} >$(HANDOFF_FLAT_TOP_REPORT); \
+	echo; echo fhrx; cat $(HANDOFF_FLAT_TOP_REPORT); \
 	if [ $$status -eq 0 ]; then \
 	  echo "Timing models match flat timing within 5 ps or 5% at the flat slews and loads"; \
 	else \
@@ -260,7 +325,9 @@ handoff-models-flat:
 # partition's slow model) is timed at the slow corner's conditions of
 # u_port0 and must fail more figures against its flat timing than the
 # model as written does. The flat figures, conditions and model figures
-# are those of the last handoff-models-flat.
+# are those of the last handoff-models-flat. A script named fhrx_*.sed
+# damages the top's slow model instead, which is timed as handoff-models
+# times it and compared with the top's flat figures in the same way.
 handoff-models-flat-cases:
 	@test -n "$(LAYOUT_EXE)" || { echo "FAIL: no layout tool"; exit 1; }
 	@flat=$(call handoff_flat_result,slow,u_port0); \
@@ -273,6 +340,7 @@ handoff-models-flat-cases:
 	clean=$$(grep -c 'FAIL' $(HANDOFF)/fhrx_port/flat_case_clean.check); \
 	status=0; \
 	for case in tests/cases/handoff/flat/*.sed; do \
+	  case $$(basename $$case) in fhrx_port_*) ;; fhrx_*) continue ;; *) echo "FAIL: $$case names neither level"; status=1; continue ;; esac; \
 	  name=$$(basename $$case .sed); \
 	  lib=$(HANDOFF)/fhrx_port/flat_case_$$name.lib; \
 	  damaged=$(HANDOFF)/fhrx_port/flat_case_$$name.txt; \
@@ -287,6 +355,35 @@ handoff-models-flat-cases:
 	  failed=$$(grep -c 'FAIL' $$check 2>/dev/null); \
 	  if [ "$${failed:-0}" -gt "$$clean" ]; then \
 	    echo "Rejected as expected: $$case"; grep -h FAIL $$check | grep -v -x -F -f $(HANDOFF)/fhrx_port/flat_case_clean.check; \
+	  elif [ -s $$damaged ]; then \
+	    echo "FAIL: the flat model check passed $$case"; status=1; \
+	  else \
+	    echo "FAIL: $$case could not be timed, see $$damaged.log"; status=1; \
+	  fi; \
+	done; \
+	flat=$(HANDOFF)/fhrx/flat_slow.txt; \
+	model=$(HANDOFF)/fhrx/timing_model_slow.txt; \
+	test -s $$flat && test -s $$model \
+	  || { echo "FAIL: no flat or model figures of fhrx at the slow corner, run handoff-models and handoff-models-flat"; exit 1; }; \
+	rm -f $(HANDOFF)/fhrx/flat_case_clean.check; \
+	tclsh flow/handoff/model_compare.tcl $$flat $$model slow $(HANDOFF)/fhrx/flat_case_clean.check; \
+	clean=$$(grep -c 'FAIL' $(HANDOFF)/fhrx/flat_case_clean.check); \
+	for case in tests/cases/handoff/flat/fhrx_*.sed; do \
+	  case $$(basename $$case) in fhrx_port_*) continue ;; esac; \
+	  name=$$(basename $$case .sed); \
+	  lib=$(HANDOFF)/fhrx/flat_case_$$name.lib; \
+	  damaged=$(HANDOFF)/fhrx/flat_case_$$name.txt; \
+	  check=$(HANDOFF)/fhrx/flat_case_$$name.check; \
+	  sed -f $$case $(HANDOFF)/fhrx/fhrx_slow.lib >$$lib; \
+	  if cmp -s $$lib $(HANDOFF)/fhrx/fhrx_slow.lib; then \
+	    echo "FAIL: $$case leaves the model unchanged"; status=1; continue; \
+	  fi; \
+	  rm -f $$damaged $$check; \
+	  $(call handoff_flat_top_model_session,slow,$$lib,$$damaged); \
+	  if [ -s $$damaged ]; then tclsh flow/handoff/model_compare.tcl $$flat $$damaged slow $$check; fi; \
+	  failed=$$(grep -c 'FAIL' $$check 2>/dev/null); \
+	  if [ "$${failed:-0}" -gt "$$clean" ]; then \
+	    echo "Rejected as expected: $$case"; grep -h FAIL $$check | grep -v -x -F -f $(HANDOFF)/fhrx/flat_case_clean.check; \
 	  elif [ -s $$damaged ]; then \
 	    echo "FAIL: the flat model check passed $$case"; status=1; \
 	  else \

@@ -1,8 +1,26 @@
-# Port timing of a level at one corner, from its netlist and parasitics or from its timing model
+# Port timing of a level at one corner, from its netlist and parasitics, flat with its partitions, or from its timing model
 
 set side $::env(SIDE)
 set level $::env(LEVEL)
 set result [open $::env(RESULT_FILE) w]
+
+proc fail {message} {
+  puts "FAIL: $::level $::side: $message"
+  exit 1
+}
+
+if {$side eq "flat"} {
+  foreach name {LIBERTY_FILES NETLIST_FILE SPEF_FILE PARTITION_NETLIST PARTITION_PARASITICS SDC_FILE} {
+    if {![llength $::env($name)]} {
+      fail "no [string map {_ " "} [string tolower $name]] given"
+    }
+    foreach file $::env($name) {
+      if {![file readable $file]} {
+        fail "$file is missing"
+      }
+    }
+  }
+}
 
 foreach file $::env(LIBERTY_FILES) {
   read_liberty $file
@@ -53,11 +71,43 @@ if {$side eq "model"} {
   foreach {clock port} [concat $::env(OUTPUTS)] {
     set_output_delay 0 -clock $clock [get_ports $port]
   }
-} else {
+} elseif {$side eq "flat"} {
+  # Partitions linked as their routed netlists, each instance with its own
+  # copy of the partition's parasitics. A partition model among the
+  # libraries would shadow the netlist, so none may be read.
+  set partition $::env(PARTITION_MODULE)
+  if {[llength [get_lib_cells -quiet */$partition]]} {
+    fail "the libraries hold a model of $partition"
+  }
+  if {[sta::unit_scale time] != 1e-12} {
+    fail "the libraries' time unit is [sta::unit_scale time] s, not 1 ps"
+  }
+  read_verilog $::env(NETLIST_FILE)
+  read_verilog $::env(PARTITION_NETLIST)
+  if {![link_design $level]} {
+    fail "$level does not link"
+  }
+  set instances [get_cells -quiet -filter "ref_name == $partition" *]
+  if {![llength $instances]} {
+    fail "$level has no instance of $partition"
+  }
+  read_spef $::env(SPEF_FILE)
+  foreach instance $instances {
+    if {![llength [get_cells -quiet [get_full_name $instance]/*]]} {
+      fail "[get_full_name $instance] has no cells"
+    }
+    read_spef -path [get_full_name $instance] $::env(PARTITION_PARASITICS)
+  }
+  puts "$level: [llength $instances] instances of $partition linked flat"
+} elseif {$side eq "netlist"} {
   read_verilog $::env(NETLIST_FILE)
   link_design $level
   read_spef $::env(SPEF_FILE)
+} else {
+  fail "no side $side"
+}
 
+if {$side ne "model"} {
   # Constraints as the model was written from them: built tree, no input
   # drivers, scan_en timed, resets unchecked
   set ::clock_tree_built 1
@@ -72,6 +122,8 @@ if {$side eq "model"} {
 # Uncertainty is left out on both sides, so that the figures below are
 # the arcs themselves.
 set_clock_uncertainty 0 [all_clocks]
+
+set missing 0
 
 proc worst {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
@@ -89,9 +141,14 @@ proc period {clock} {
   get_property [get_clocks $clock] period
 }
 
+# A flat figure that is missing fails the session, as the netlist and model
+# sides leave that to the comparison.
 proc record {kind clock port value} {
   if {$value eq ""} {
     set value missing
+    if {$::side eq "flat"} {
+      incr ::missing
+    }
   } else {
     set value [format %.1f $value]
   }
@@ -115,3 +172,7 @@ foreach {clock port} [concat $::env(INPUTS)] {
 }
 
 close $result
+
+if {$missing} {
+  fail "$missing figures missing"
+}
