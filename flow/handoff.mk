@@ -7,7 +7,6 @@ HANDOFF_LEVELS := fhrx_port fhrx
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
 HANDOFF_BUDGET_SCRIPT := /opt/signoff/sdc.tcl
-HANDOFF_RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
 
 # Each level's signed-off database and final views. These are only read:
 # handoff never remakes them, and stops if one is missing.
@@ -15,16 +14,25 @@ HANDOFF_RESULTS_fhrx_port = $(PORT_RESULTS)
 HANDOFF_RESULTS_fhrx = $(TOP_RESULTS)
 HANDOFF_FINAL_fhrx_port = $(PORT_FINAL)
 HANDOFF_FINAL_fhrx = $(TOP_FINAL)
+# The views are written from the parasitics that sign-off extracted. The
+# layout tool's own extraction, from the same rules, gave the top's nets
+# about 13% more capacitance, and the top's models written from it missed
+# flat timing by up to 11 ps on input setup. The kit has one set of rules,
+# so sign-off's SS parasitics serve every corner.
+HANDOFF_PARASITICS_fhrx_port = $(BUILD)/signoff/fhrx_port/parasitics/SS.spef
+HANDOFF_PARASITICS_fhrx = $(BUILD)/signoff/fhrx/parasitics/SS.spef
+
+# Libraries for each corner. The top links the partition's hand-off models.
 HANDOFF_LIBS_fhrx_port = $(PORT_CORNER_LIBS_$(1))
-HANDOFF_LIBS_fhrx = $(TOP_CORNER_LIBS_$(1))
+HANDOFF_LIBS_fhrx = $(filter-out $(PORT_FINAL)/fhrx_port_%.lib,$(TOP_CORNER_LIBS_$(1))) $(HANDOFF)/fhrx_port/fhrx_port_$(1).lib
+HANDOFF_MODEL_PREREQUISITES_fhrx = $(HANDOFF)/fhrx_port/fhrx_port_%.lib
 # The kit has no layout for the SRAM bank, only its LEF and Liberty, so its
 # cell stays empty in the top's GDS and the memory's layout is merged at
 # integration.
 HANDOFF_EMPTY_CELLS_fhrx := fakeram7_2048x39
 
-HANDOFF_INPUTS = $(HANDOFF_RESULTS_$(1))/6_final.odb $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.gds .def .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-  constraints/$(1)_electrical.sdc
+HANDOFF_INPUTS = $(HANDOFF_RESULTS_$(1))/6_final.odb $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.gds .def .lef .v) \
+  $(HANDOFF_PARASITICS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_electrical.sdc
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v .spef _func.sdc _shift.sdc _scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
@@ -44,10 +52,16 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/gds_check.
 	@grep -h -e '^note' -e 'references' $(HANDOFF)/$(1)/gds_check.log
 	cp $(HANDOFF_FINAL_$(1))/$(1).gds $$@
 
-# LEF, timing models and the netlist without physical cells, as the flow wrote them
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: \
-  $(HANDOFF)/$(1)/handoff.inputs
-	cp $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) $(HANDOFF)/$(1)/
+# LEF and the netlist without physical cells, as the flow wrote them
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v &: $(HANDOFF)/$(1)/handoff.inputs
+	cp $(addprefix $(HANDOFF_FINAL_$(1))/$(1),.lef .v) $(HANDOFF)/$(1)/
+
+# Timing models, one corner a session
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1).spef flow/common/write_abstract.tcl $(HANDOFF_MODEL_PREREQUISITES_$(1))
+	FLOW_LIBS="$$(call HANDOFF_LIBS_$(1),$$*)" PLATFORM_DIR=$(ASAP7_DIR) DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb \
+	  SPEF_FILE=$$< SDC_FILE=constraints/$(1)_func.sdc LIB_FILE=$$@ \
+	  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/common/write_abstract.tcl >$(HANDOFF)/$(1)/view_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/view_$$*.log; exit 1; }
 
 $(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/write_physical_netlist.tcl
 	DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb NETLIST_FILE=$$@ \
@@ -55,10 +69,8 @@ $(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/wri
 	  || { tail -20 $(HANDOFF)/$(1)/physical_netlist.log; exit 1; }
 
 # Parasitics of the one RC corner that the kit's rules describe
-$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/handoff.inputs flow/handoff/write_spef.tcl
-	DATABASE=$(HANDOFF_RESULTS_$(1))/6_final.odb PLATFORM_DIR=$(ASAP7_DIR) RCX_RULES=$(HANDOFF_RCX_RULES) SPEF_FILE=$$@ \
-	  $(LAYOUT_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff/write_spef.tcl >$(HANDOFF)/$(1)/spef.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(1)/spef.log; exit 1; }
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/handoff.inputs
+	cp $(HANDOFF_PARASITICS_$(1)) $$@
 
 # Constraints of each mode in one file
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/flatten_sdc.tcl
@@ -311,8 +323,7 @@ handoff-models-flat:
 	    { print }' $$top_netlist $$top_rows; \
 	  echo; echo "The verdict is the model's against flat timing. The last two columns are for information only:"; \
 	  echo "the top's netlist with the partition linked as its model, as handoff-models timed it, and its difference from flat."; \
-	  echo "That side reads the top's parasitics of the hand-off views, from the kit's one RC corner, where flat reads"; \
-	  echo "the sign-off run's parasitics of each corner."; \
+	  echo "Both sides read the parasitics that the sign-off runs extracted, as the views were written from them."; \
 	} >$(HANDOFF_FLAT_TOP_REPORT); \
 	echo; echo fhrx; cat $(HANDOFF_FLAT_TOP_REPORT); \
 	if [ $$status -eq 0 ]; then \

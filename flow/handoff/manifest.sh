@@ -23,7 +23,8 @@ fi
     printf '%-28s %-8s %s\n' "${level}_$corner.lib" "$corner" "functional (scan_mode 0), scan_en kept timed, resets unchecked, no input drivers"
   done
   echo
-  echo "The kit has one set of extraction rules, so $level.spef is the only RC corner and serves SS, TT and FF."
+  echo "The kit has one set of extraction rules, so $level.spef, as the sign-off run extracted it, is the only RC corner"
+  echo "and serves SS, TT and FF. The timing models are written from it."
   echo "$level.v leaves out fill, taps and decaps; ${level}_physical.v holds every instance and the supply pins."
   if [ "$level" = fhrx ]; then
     echo "The SRAM bank fakeram7_2048x39 is an empty cell in $level.gds, since the kit has no layout for it."
@@ -31,7 +32,7 @@ fi
   echo "The SDC files resolve the port budget script's reference registers at the slow corner."
   echo
   printf '%-32s %12s  %s\n' file bytes sha256
-  for file in $(cd "$folder" && ls | grep -v -x -e manifest.txt -e model_check.txt -e handoff.inputs -e 'timing_.*' -e 'case_.*' -e model_wrapper.v -e '.*\.log' | sort); do
+  for file in $(cd "$folder" && ls | grep -v -x -e manifest.txt -e model_check.txt -e handoff.inputs -e 'timing_.*' -e 'case_.*' -e 'flat_.*' -e model_wrapper.v -e '.*\.log' | sort); do
     printf '%-32s %12s  %s\n' "$file" "$(stat -c %s "$folder/$file")" "$(sha256sum "$folder/$file" | cut -d ' ' -f 1)"
   done
 } >"$folder/manifest.txt"
