@@ -5,8 +5,14 @@ set -euo pipefail
 folder=$1
 level=$2
 commit=$(git rev-parse HEAD)
-if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+# make signoff itself rewrites these records before the views are built
+records="runs/signoff.csv doc/skew_schedule_endpoints.csv"
+changed=$(git status --porcelain --untracked-files=no | cut -c4- | sort)
+others=$(echo "$changed" | grep -v -x -F -e ${records// / -e } || true)
+if [ -n "$others" ]; then
   tree="dirty (tracked files differ from $commit)"
+elif [ -n "$changed" ]; then
+  tree="clean but for the records that make signoff rewrites: $(echo $changed)"
 else
   tree=clean
 fi
