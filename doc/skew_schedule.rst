@@ -88,8 +88,9 @@ there.
 Planned against achieved
 ------------------------
 
-Figures from ``make skew-schedule`` on the routed layouts of the clean
-sign-off run (commit 86a456d). Offsets are in ps.
+Figures from ``make skew-schedule`` in the release check of release 1.0
+(runs/2026-12-22-release.rst), on the routed layouts that ``make signoff``
+built from commit b8d8925. Offsets are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +116,9 @@ sign-off run (commit 86a456d). Offsets are in ps.
    * - ``bank_arbiter``
      - 1,216
      - +60
-     - +35.6 / +57.9 / +70.0
-     - +21.7 / +29.6 / +34.8
-     - -24.4 (miss)
+     - +51.5 / +62.6 / +70.0
+     - +26.9 / +32.1 / +37.8
+     - +10.0
    * - ``tracker_bitmap``
      - 2,816
      - -40
@@ -135,20 +136,19 @@ The references were 154.1 ps at SS and 87.2 ps at FF in the partition
 (3,441 registers), and 537.9 ps at SS and 321.4 ps at FF at the top (9,871
 registers).
 
-The bank arbiter group misses its plan. 271 of its 1,216 endpoints are more
-than 15 ps early at SS, so the target fails on this layout. They are the pin
-registers of banks 3, 7, 11 and 15, which come at about +40 ps, and a few
-pin registers of other banks. At the clock tree, on placement estimates, the
-group stood at +55.0 to +66.6 ps, and routing changed none of its chains.
-Their routed wires are faster than the estimate, as the SRAM chains' were
-before the SRAM clock ECO was written. That ECO retunes only the SRAM clock
-pins after routing. On a copy of this layout, the same retune applied to the
-arbiter chains, tuning each chain's last driver to the mean miss of its pins,
-brought the group to +51.5 to +70.0 ps with every other group unchanged.
-That change is not part of this layout and has not been signed off.
+Every group lies within its bounds. The bank arbiter group needed a fix
+after routing. On the layout of the clean sign-off run (commit 86a456d),
+routing had made the chains of banks 3, 7, 11 and 15 about 20 ps faster
+than the clock tree's estimate, and 271 of its endpoints were more than
+15 ps early at SS (+35.6 ps at the earliest). The SRAM clock ECO, which
+retunes the SRAM clock pins after routing, now retunes the arbiter chains
+in the same way, sizing each chain's last driver to the mean miss of its
+pins (``flow/fhrx/sram_clock_eco.tcl``, commit 5cb3599). The group's
+worst miss is now 10.0 ps late, on the latest pins.
 
 The tracker bitmap is within its bounds with 0.7 ps to spare. Its earliest
-registers, in row 1 of slot 0, are 14.3 ps ahead of the plan.
+registers, in row 1 of slot 0, are 14.3 ps ahead of the plan. This is the
+nearest any group comes to its bound.
 
 Per-endpoint table
 ------------------

@@ -1,7 +1,7 @@
 name,figure,value
 fhrx,bench_drain_res_per_cycle,2
 fhrx,bench_ingest_lost_res,0
-fhrx,cell_area_um2,10373.7
+fhrx,cell_area_um2,10368.7
 fhrx,core_area_um2,268575
 fhrx,die_area_um2,273073
 fhrx,excepted_endpoints,100
@@ -9,11 +9,11 @@ fhrx,exceptions,11
 fhrx,hold_slack_ns,0.011005
 fhrx,max_delays_ns,12.4
 fhrx,period_ns,1
-fhrx,power_mw,144.452
-fhrx,setup_slack_ns,0.028528
+fhrx,power_mw,144.463
+fhrx,setup_slack_ns,0.0218
 fhrx,synth_cells,46044
 fhrx,timed_endpoints,74913
-fhrx,wire_length_um,1.03319e+06
+fhrx,wire_length_um,1.03312e+06
 fhrx_port,bench_drain_res_per_cycle,2
 fhrx_port,bench_ingest_lost_res,0
 fhrx_port,cell_area_um2,4004.37
