@@ -28,3 +28,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-21-top-input-eco (sym_* hold buffers to LVT; sign-off slack run),fhrx,route ECO,0.045,0.000,0.010,0,0,10796
 2026-12-21-signoff-clean (repair targets inside the limits; partition chains end plain),fhrx_port,signoff,0.065,0.000,0.011,,0,4004
 2026-12-21-signoff-clean (sym branch SLVT; divider repeaters; core_clk mux held; electrical fails on the scan_mode net),fhrx,signoff,0.029,0.000,0.011,,0,10374
+2026-12-22-release (release check of b8d8925; partition layout unchanged),fhrx_port,signoff,0.065,0.000,0.011,,0,4004
+2026-12-22-release (release check of b8d8925; arbiter chain retune and case net slew repair; SIGNOFF PASS),fhrx,signoff,0.022,0.000,0.011,,0,10369
