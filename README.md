@@ -17,85 +17,86 @@ The specification is in doc/: the plan with its floorplan and clocking
 table (doc/design_review.rst) and the reference models (doc/model.rst).
 The RTL is frozen (doc/plan.rst, RTL freeze), and CI measures coverage.
 
+## Release 1.0
+
+Release 1.0 is commit b8d8925, tagged `v1.0`. Its release check,
+runs/2026-12-22-release.rst, ran `make signoff` once on that commit, in a
+fresh clone with an empty build folder on a new machine: it built both
+levels to GDS, ran the sign-off command's whole run on each, our own
+checks and the hand-off views with their timing-model checks, and exited
+with status 0 after 2 h 46 min.
+
+- Signed off: the partition `fhrx_port` (SIGNOFF PASS, 26 checks passed)
+  and the top `fhrx` (SIGNOFF PASS, 28 checks passed), in the functional
+  and scan shift modes at SS, TT and FF. The `lock` check is not applicable
+  in a clone outside the project's workspace; `signoff lock` passes in the
+  working checkout, on the same limits files.
+- Passed beside it: every one of our own checks (scan shift through all 36
+  chains, the four-state check, scheduled offsets and the skew schedule,
+  hold-buffer area, SLVT share, utilization, channels, flat timing, the
+  mutant proofs and the cell budget), each rejecting its damaged input, and
+  the timing models of both levels against their netlists and against flat
+  timing, within 5 ps or 5%.
+- Open: the rows of signoff/pending, listed under Status below.
+- For the chip team: the integration notes, doc/integration.rst, and the
+  skew schedule, doc/skew_schedule.rst. The hand-off views (GDS, LEF,
+  Liberty at SS, TT and FF, netlists with and without physical cells, SPEF,
+  SDC of both modes, scan chains and a manifest with checksums and the
+  commit) are built, not committed: `make signoff` writes them into
+  `build/handoff/fhrx_port/` and `build/handoff/fhrx/` (`make handoff`
+  alone once the sign-off runs are in the build folder).
+
+Commits after b8d8925 add the release record, these notes and the records
+that the release check wrote (runs/signoff.csv, the skew schedule's endpoint
+table, the top's picture); none of them changes a layout or a check.
+
 ## Status
 
 Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.72 x 59.13 µm of core (119.88 x 61.29 µm die) and the top
-`fhrx` at 511.06 x 534.33 µm. Every figure below comes from the clean
-sign-off run of runs/2026-12-21-signoff-clean.rst: `make signoff` from an
-empty build folder on commit 86a456d, which built both layouts, ran the
-partition's whole sign-off, the top's whole sign-off with the partition's
-run beside it, and then our own checks and the hand-off views. Commits up to
-b1b186a change documents, records and signoff/pending, and the class names
-of the cell budget script; none of them changes a layout. Commit 5cb3599
-changes the top's route repair: it retunes the bank arbiter chains after
-routing and repairs the slew of the `scan_mode` net with its case analysis
-lifted. On that layout a trial sign-off run of slack and electrical alone
-passed every item (worst data slew 162.7 ps, setup at SS +21.8 ps, hold at
-FF +11.0 ps), and `make offsets-fhrx` put the bank arbiter group at +51.5 to
-+70.0 ps. The next whole `make signoff` measures it in full.
-Figures at SS include 5% OCV and the setup uncertainty.
-
-The partition `fhrx_port` is signed off: SIGNOFF PASS, 27 checks passed.
-
-The top `fhrx` is not signed off. Its whole run ended SIGNOFF FAIL, with
-28 checks passed and `electrical` failed: two pins of the net that
-carries `scan_mode` to the select input of the core_clk test clock mux have
-208.8 and 206.3 ps of slew at SS against 200 ps, in both modes. `scan_mode` is
-held by case analysis in every mode, so the flow's repair saw no transition on
-that net and left an INVx1 driving about 130 µm of wire. The same class of
-fault was fixed before for the mux's select inverter, which now stands beside
-the mux, but not for the wire that feeds it. The row `fhrx:electrical:slew/*/SS`
-in signoff/pending holds it. `levels` passed: the partition's run was beside
-the top's this time.
-
-Our own checks passed but for one group of the skew schedule, on which
-`make offsets-fhrx` and `make skew-schedule` both fail: the bank arbiter group
-lies at +35.6 to +70.0 ps at SS against its plan of +60 ± 15 ps, because
-routing made the chains of banks 3, 7, 11 and 15 about 20 ps faster than
-estimated (row `bank_arbiter_offsets`). On a copy of the layout, the SRAM clock ECO extended
-to the arbiter chains brought the group to +51.5 to +70.0 ps. Neither fix is
-in this layout. Both need the top's layout and whole run again, about three
-and a half hours, which have not been run yet.
+`fhrx` at 511.06 x 534.33 µm, and both are signed off. Every figure below
+comes from the release check of runs/2026-12-22-release.rst: `make signoff`
+from an empty build folder on commit b8d8925. Figures at SS include 5% OCV
+and the setup uncertainty.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Partition setup WNS, func, SS / TT / FF | 0 or more | +64.6 / +176.8 / +231.0 ps, TNS 0 | sign-off |
 | Partition hold WNS, func, SS / TT / FF | 0 or more | +32.5 / +18.7 / +11.2 ps, TNS 0 | sign-off |
 | Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,831.8 / +11.2 ps | sign-off |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +28.5 / +167.9 / +238.9 ps, TNS 0 | sign-off |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +21.8 / +173.7 / +241.0 ps, TNS 0 | sign-off |
 | Top hold WNS, func, SS / TT / FF | 0 or more | +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
-| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +973.2 / +1,568.9 / +1,826.5 ps, hold +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
-| Data slew, partition / top, SS | at most 200 ps | 163.6 ps / 208.8 ps on the `scan_mode` net (open) | sign-off |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +973.8 / +1,568.0 / +1,826.4 ps, hold +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
+| Data slew, partition / top, SS | at most 200 ps | 163.6 / 162.7 ps | sign-off |
 | Fanout, partition / top | at most 32 | 28 / 32 at the top's clock root buffer | sign-off |
 | Clock slew, partition / top, TT | at most 60 ps | 41.8 / 53.9 ps | sign-off |
-| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 26.8 ps | sign-off |
-| Flat timing, func, SS / FF | 0 or more | setup +22.9 / +235.3 ps, hold +30.4 / +5.8 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +977.2 / +1,894.0 ps, hold +31.1 / +6.3 ps | `make flat-timing` |
+| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 27.2 ps | sign-off |
+| Flat timing, func, SS / FF | 0 or more | setup +18.4 / +237.6 ps, hold +31.0 / +5.7 ps | `make flat-timing` |
+| Flat timing, shift, SS / FF | 0 or more | setup +977.1 / +1,823.9 ps, hold +30.6 / +6.0 ps | `make flat-timing` |
 | core_clk insertion through the hierarchy | at most 595 ps | 577.3 ps | `make flat-timing` |
 | core_clk skew at unscheduled flops | 100 ps | 77.6 ps | `make flat-timing` |
 | cfg_clk insertion | at most 420 ps | 191.6 ps | `make flat-timing` |
 | cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 23.8 ps earlier | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 10.2 ps, 162.4 ps | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 10.2 ps, 162.6 ps | `make flat-timing` |
 | Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +46.1 to +49.3 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.1 to -77.2 ps | `make offsets-fhrx` |
-| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +35.6 to +70.0 ps (open) | `make offsets-fhrx` |
-| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -54.3 to -38.1 ps | `make offsets-fhrx` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.49% / 6.43% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.8% / 1.6% | `make area-fhrx_port`, `area-fhrx` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.1 to -77.2 ps | `make skew-schedule` |
+| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +51.5 to +70.0 ps | `make skew-schedule` |
+| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -54.3 to -38.1 ps | `make skew-schedule` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.49% / 6.39% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.8% / 1.7% | `make area-fhrx_port`, `area-fhrx` |
 | Partition utilization | 58% | 57.9% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
 | Die area, partition / top | at most 7,350 / 273,100 µm² | 7,347.4 / 273,072.6 µm² | sign-off, goals |
 | Static IR drop, partition / top | 0.5% / 1.5% | 0.091% / 1.06% VDD, 0.92% VSS | sign-off |
-| Power on the workload, TT | | 5.87 mW a partition; 144.45 mW for the block | sign-off |
+| Power on the workload, TT | | 5.87 mW a partition; 144.46 mW for the block | sign-off |
 | DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off |
-| Placed cells, both levels | about 202,000 (estimate) | 274,996 (8 x 24,964 + 75,284), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
+| Placed cells, both levels | about 202,000 (estimate) | 274,868 (8 x 24,964 + 75,156), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
 | Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,340 (19,007 without buffers and ties) | sign-off, size |
 | Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 45,455 without buffers and ties (46,044 in all), over twice the estimate | sign-off, size |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
 | REs lost at ingest (workload run) | 0 | 0 | bench, `+test=workload` |
 | Drain request to first RE | at most 7 cycles | 7 | bench, every run |
-| Partition output to bank write | at most 5 cycles | 4 | assertion in grid_xbar |
+| Partition output to bank write | at most 5 cycles | 4 by design; its assertion held in every bench run | assertion in grid_xbar |
 | Bench runs | every run passes | 11 of 11 | sign-off, bench |
 | Gate-level runs, partition / top | every run passes | 22 of 22 / 22 of 22 | sign-off, gatesim |
 | Mutants caught, all and control | 85% and 70% | partition 86.7% and 70.0%; top 29/30 and 16/20 | sign-off, mutants |
@@ -104,14 +105,26 @@ and a half hours, which have not been run yet.
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 | No control output unknown after reset | none | 0 of 15 over 4,000 cycles | `make four-state` |
 | Hand-off timing models against their netlists | within 5 ps or 5% | worst 4.1 ps (partition), 0.9 ps (top) | `make handoff-models` |
+| Hand-off timing models against flat timing | within 5 ps or 5% | worst 7.2 ps of a 14.9 ps bound (partition, 108 figures), 0.9 ps (top, 48 figures) | `make handoff-models-flat` |
 
-Rows marked sign-off come from the whole runs of the clean sign-off; rows
+Rows marked sign-off come from the whole runs of the release check; rows
 with a `make` target from our own checks in the same `make signoff`, on
-the same layouts.
+the same layouts. The flat shift setup at FF is the worst clock group,
+scan_rx_clk7; scan_clk's own is +1,893.7 ps.
 
-Open, each in signoff/pending with its figure and cause: the top's slew on
-the `scan_mode` net (above); the bank arbiter offsets (above); the total
-placed cell count, 274,996 against the estimate of about 202,000, whose
+The clean run before it (runs/2026-12-21-signoff-clean.rst, commit
+86a456d) failed the top on the slew of the net that carries `scan_mode` to
+the core_clk test clock mux (208.8 ps against 200 ps), and its bank arbiter
+group missed its plan (+35.6 ps at the earliest against +45). Commit
+5cb3599 fixed both in the top's route stage: the nets that carry
+`scan_mode` and `scan_en`, which case analysis holds in every mode, are
+repaired for slew with the case lifted (218.4 ps to 164.3 ps), and the
+SRAM clock ECO now retunes the bank arbiter chains as well. The same commit
+is the only layout change since that run; the partition's layout is the
+same bit for bit.
+
+Open, each in signoff/pending with its figure and cause: the total
+placed cell count, 274,868 against the estimate of about 202,000, whose
 breakdown by unit and by the cells the layout adds stands in the plan
 (Cell count), which corrects the planned size to about 275,000; and three
 mutants that survive the bench. Two of them, 10 and 103, need a FIFO entry
@@ -129,21 +142,17 @@ from rtl/port_flow.sv.
 
 Near their bars, with margin less than 10%: the top's clock tree root
 buffer at a fanout of 32 (the top's placement and tree keep sign-off's own
-limit of 32, while the flow's repair of logic works to 28), and the divider's
-clock slew at 53.9 ps of 60 at TT. Hold at FF is about 11 ps, the flow's
-10 ps margin; in flat timing it is 5.8 ps. The partition's utilization is
-57.9% of its specified 58%.
+limit of 32, while the flow's repair of logic works to 28), the divider's
+clock slew at 53.9 ps of 60 at TT, the tracker bitmap group 0.7 ps inside
+its 15 ps, the partition's control mutants at 70.0% of 70%, the top's die
+area, and the fast partition model's clock to output at `cfg_ack` of
+`u_port0`, 7.0 ps over flat against its bound of 7.7 ps. Hold at FF is
+about 11 ps, the flow's 10 ps margin; in flat timing it is 5.7 ps. The
+partition's utilization is 57.9% of its specified 58%.
 
-The balance of cfg_clk and core_clk, open since the first layout, now meets
-the plan: cfg_clk reaches the top's registers 23.8 ps before core_clk in
-flat timing (19.4 ps in the run's mean arrivals, 519.7 against 539.1 ps).
-
-The hand-off views of both levels (`make handoff`) are built from these
-layouts into `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF,
-netlists with and without physical cells, SPEF, the SDC of both modes, the
-scan chain definition and a manifest with checksums. The integration notes
-are in doc/integration.rst, and the skew schedule in doc/skew_schedule.rst.
-No release has been made. The top is not signed off.
+The balance of cfg_clk and core_clk meets the plan: cfg_clk reaches the
+top's registers 23.8 ps before core_clk in flat timing (19.7 ps in the
+run's mean arrivals, 519.7 against 539.5 ps).
 
 ## Building
 
@@ -159,10 +168,12 @@ checks: scan shift through every chain of both levels, the four-state check,
 scheduled offsets and the skew schedule tables, hold-buffer area by group,
 SLVT share, utilization and channel widths, flat timing, the mutant proofs
 and the cell budget, each with its damaged-input case. Last it builds the
-hand-off views and checks their timing models (`make handoff`,
-`make handoff-models`). On this machine the layout of both levels took about
-ten minutes from an empty build folder, the partition's whole run about 13
-minutes and the top's about three hours, and the rest about ten minutes.
+hand-off views and checks their timing models against their netlists and
+against flat timing (`make handoff`, `make handoff-models`,
+`make handoff-models-flat`, with their damaged-model cases). In the release
+check the layout of both levels took 7 minutes from an empty build folder,
+the partition's whole run 8 minutes, the top's 2 h 16 min, and the rest
+16 minutes.
 Build output goes to `build/`, which may be a link to a cache folder.
 
 The project needs, beside the OpenROAD flow scripts and the ASAP7 platform
