@@ -10,10 +10,11 @@ sixteen ``fakeram7_2048x39`` banks. The chip sees only the top's pins, but
 the partition's views ship with it, because the top's netlist and timing
 views refer to it.
 
-Each figure below names the run record under ``runs/`` or the command that
-made it. Unless a row says otherwise, figures come from the clean sign-off
-run of commit 86a456d (runs/2026-12-21-signoff-clean.rst) and from our own
-checks in the same ``make signoff``.
+These notes are for release 1.0, commit b8d8925. Each figure below names
+the run record under ``runs/`` or the command that made it. Unless a row
+says otherwise, figures come from the release check of that commit
+(runs/2026-12-22-release.rst): the sign-off runs of both levels and our own
+checks in one ``make signoff`` from an empty build folder.
 
 Block and placement
 -------------------
@@ -27,12 +28,12 @@ Block and placement
      - Source
    * - ``fhrx``
      - 511.056 x 534.330
-     - 8 partitions, 16 banks, 75,284 placed cells, 46.23% utilization
-     - runs/2026-12-21-signoff-clean.rst
+     - 8 partitions, 16 banks, 75,156 placed cells, 46.23% utilization
+     - runs/2026-12-22-release.rst
    * - ``fhrx_port``
      - 119.88 x 61.29 (core 117.72 x 59.13)
      - 24,964 placed cells without taps, 57.9% utilization
-     - runs/2026-12-21-signoff-clean.rst
+     - runs/2026-12-22-release.rst
 
 Inside the top, the partitions stand in one column on the west side, all in
 orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
@@ -107,7 +108,7 @@ registers, so the chip's tree must feed the block's ``core_clk`` pin early by
 the block's insertion delay, as it would a large group of its own flops.
 The plan allows 595 ps from the pin to the flops of both levels. Flat timing
 of both levels (``make flat-timing``, with the netlists and parasitics of the
-clean run's whole sign-off runs) gave at SS:
+release check's whole sign-off runs) gave at SS:
 
 ::
 
@@ -245,19 +246,19 @@ feeds each rail at those pins.
    * - Static IR drop, partition
      - 0.5%
      - 0.091%
-     - runs/2026-12-21-signoff-clean.rst
+     - runs/2026-12-22-release.rst
    * - Static IR drop, top
      - 1.5%
      - 1.06% on ``VDD``, 0.92% on ``VSS``
-     - runs/2026-12-21-signoff-clean.rst
+     - runs/2026-12-22-release.rst
    * - Power of one partition, workload run at TT
      -
      - 5.87 mW
-     - runs/2026-12-21-signoff-clean.rst
+     - runs/2026-12-22-release.rst
    * - Power of the block, workload run at TT
      -
-     - 144.45 mW, the partitions counted with their own run's power
-     - runs/2026-12-21-signoff-clean.rst
+     - 144.46 mW, the partitions counted with their own run's power
+     - runs/2026-12-22-release.rst
 
 The workload is the activity of the bench's sustained run
 (``+test=workload``).
@@ -376,16 +377,116 @@ definition and a manifest.
      - Layout
      - Sign-off
    * - ``fhrx_port``
-     - commit 86a456d
-     - SIGNOFF PASS, 27 checks (runs/2026-12-21-signoff-clean.rst)
+     - commit b8d8925
+     - SIGNOFF PASS, 26 checks passed (runs/2026-12-22-release.rst)
    * - ``fhrx``
-     - commit 86a456d
-     - Not signed off. Its whole run ended SIGNOFF FAIL with 28 checks
-       passed and ``electrical`` failed on the slew of the ``scan_mode``
-       net to the core_clk mux select, 208.8 ps against 200 ps at SS
-       (runs/2026-12-21-signoff-clean.rst).
+     - commit b8d8925
+     - SIGNOFF PASS, 28 checks passed (runs/2026-12-22-release.rst)
+
+The ``lock`` check of both runs was not applicable in the fresh clone of the
+release check, which has no reference copy of the locked limits beside it;
+``signoff lock`` passes in the project's working checkout on the same
+limits files. The partition's layout is the same, bit for bit, as in the
+clean run of commit 86a456d (runs/2026-12-21-signoff-clean.rst), where it
+also passed, with ``lock`` compared.
 
 Worst slacks of both levels are in the README's status table.
+
+Timing models
+-------------
+
+The Liberty views are written one corner a session, from the level's
+routed database, the parasitics that sign-off extracted and the functional
+constraints (``flow/common/write_abstract.tcl``). Each covers the
+functional mode, with ``scan_mode`` held at 0. ``scan_en`` keeps its
+checks, because the parent's shift mode times it; the reset pins carry no
+checks, and the input drivers of the constraints are left out, since the
+parent counts its own. The manifest says the same of each file. Each
+level's shift mode is signed off on its own netlist. The top's sign-off
+times the partitions, in both modes, through the views that the layout flow
+writes beside the partition's layout in the same way, but from the layout
+tool's own extraction (``build/fhrx_port/final/``); flat timing of the
+whole block, with no views, checks the paths across the boundary in both
+modes.
+
+Two checks compare the views with static timing of the same pins, at each
+corner, with a tolerance of 5 ps or 5% of the figure, whichever is larger:
+
+- ``make handoff-models`` times each level's netlist with its parasitics
+  and then its model in a wrapper with the same ports, under the level's
+  functional constraints and electrical SDC, and compares clock to output
+  (latest and earliest) at a few outputs, and setup and hold at a few
+  inputs, counted from the clock edge at the port. The partition is probed
+  at ``re_valid``, ``cfg_ack``, ``re_data[0]`` and ``ev_valid`` (outputs)
+  and ``cfg_req``, ``re_credit[0]``, ``sym_tick``, ``re_grid_ready`` and
+  ``mac_tvalid`` (inputs); the top at ``drain_valid``, ``drain_data[0]``,
+  ``drain_last`` and ``drain_req_ready``, and ``sym_valid``,
+  ``drain_req_valid``, ``drain_req_tag[0]`` and ``mac0_tvalid``.
+- ``make handoff-models-flat`` compares the same figures with flat timing:
+  the partition's model against ``u_port0`` and ``u_port7`` timed inside
+  the top, with the model timed again at the slews and loads that the top
+  puts on those pins, and the top's model against the top timed with every
+  partition linked as its netlist and parasitics.
+
+Each check has damaged models that it must reject
+(``make handoff-models-cases``, ``make handoff-models-flat-cases``).
+
+Results in the release check, with differences as model less reference
+(ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Against
+     - Figures
+     - Differences
+     - Verdict
+   * - ``fhrx_port``
+     - its netlist
+     - 54 (3 corners x 18)
+     - clock to output -0.1 to +0.3; setup at ``re_grid_ready`` -3.9 to
+       -4.1 (the worst, at TT); every other setup and hold within 0.1
+     - pass
+   * - ``fhrx_port``
+     - ``u_port0`` and ``u_port7`` flat in the top
+     - 108 (3 corners x 2 instances x 18)
+     - clock to output +2.5 to +7.2, the model always later; setup and
+       hold within 3.4. The nearest to its bound is the fast model's
+       latest clock to output at ``cfg_ack`` of ``u_port0``, +7.0 against
+       7.7
+     - pass
+   * - ``fhrx``
+     - its netlist, partitions as their models
+     - 48 (3 corners x 16)
+     - within 0.9 (clock to output at ``drain_valid``, TT)
+     - pass
+   * - ``fhrx``
+     - the top flat, partitions as netlists
+     - 48
+     - within 0.9
+     - pass
+
+The partition model's clock-to-output figures are later than flat timing
+at every corner. Flat timing sees the resistance of the top's wire on each
+output, where the model takes it as a lumped load. A top that times its
+paths from the partition's outputs through the model is therefore up to
+7.2 ps pessimistic for setup and up to 6.0 ps optimistic for hold (the
+earliest clock to output at ``cfg_ack`` of ``u_port0``). Flat timing of the
+whole block (``make flat-timing``) times those paths without models: the
+worst hold across the level boundary is +17.0 ps at FF, from ``u_port2``
+into the tracker. The top's input setup figures are negative at
+``sym_valid``, ``drain_req_valid`` and ``drain_req_tag[0]`` because they
+are counted from the clock edge at the pin, which reaches the registers
+about 540 ps later; they are not misses. The reports are
+``build/handoff/<level>/model_check.txt`` and ``flat_model_check.txt``.
+
+On the layouts of the clean run (commit 86a456d), views written from the
+layout tool's own extraction, which gives the top's nets about 13% more
+capacitance than sign-off's extraction, missed flat timing: the top's
+models by up to 11 ps on input setup (five figures over their bound), and
+two of the partition's figures by 1.0 and 0.7 ps over theirs. The views
+are therefore written from sign-off's parasitics (commit c35b3e0).
 
 Known limits
 ------------
@@ -404,14 +505,8 @@ Open items in signoff/pending:
 
    * - Item
      - State
-   * - Slew on the ``scan_mode`` net at the top
-     - 208.8 ps at SS against 200 ps; the flow's repair does not see nets
-       held by case analysis.
-   * - Bank arbiter offsets
-     - +35.6 to +70.0 ps at SS against +60 ± 15 ps, on the pin registers of
-       banks 3, 7, 11 and 15.
    * - Total placed cells
-     - 274,996 without taps against about 202,000 estimated; the plan's
+     - 274,868 without taps against about 202,000 estimated; the plan's
        Cell count corrects the planned size to about 275,000.
    * - Mutant 108 (the flow stage's byte count during a stall)
      - Argued unreachable at 1.0 GHz, not proved.
