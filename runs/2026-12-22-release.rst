@@ -344,3 +344,9 @@ the tracker bitmap group 0.7 ps inside its 15 ps, the partition's
 utilization at 57.9% of 58%, the partition's control mutants at 70.0% of
 70%, the top's die area at 273,072.6 of 273,100 µm², and the fast
 partition model at ``cfg_ack``, 7.0 ps over flat against 7.7 ps.
+
+After the release notes were written, ``.ci/run`` from a fresh clone of
+commit ad48f5c (README, integration notes, skew schedule and run records
+on top of b8d8925) with an empty HOME passed again, alone on the machine
+(exit 0, 917 s). The commit that adds this paragraph changes only this
+record.
