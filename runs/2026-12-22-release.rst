@@ -2,8 +2,8 @@ Release 1.0 check
 =================
 
 The release check of Firecrest-FHRX 1.0: ``make signoff`` once, on the
-release commit b8d8925, in a fresh clone with ``build/`` a new, empty link
-under /var/cache. It built both levels from the checkout to GDS, ran the
+release commit b8d8925, in a fresh clone with ``build/`` a link to a new, empty
+cache folder. It built both levels from the checkout to GDS, ran the
 sign-off command's whole run on each level with ``--record`` at ``-j 14``,
 then our own checks, and last the hand-off views of both levels with their
 timing-model checks. The machine was a new one of the same kind: no file
@@ -40,7 +40,7 @@ How it was run
 ::
 
     git clone <the repository> fhrx-rel && cd fhrx-rel    # at b8d8925
-    ln -s <a new, empty folder under /var/cache> build
+    ln -s <a new, empty cache folder> build
     make signoff
 
 ``make signoff`` started at 01:23:13 UTC and ended at 04:09:43 UTC with
@@ -75,7 +75,7 @@ The top's checks, in the order they reported:
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no reference copy of the locked limits beside the clone; nothing was compared)
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 91 s
     PASS  structure    7 of 7 items passed, 98 s
