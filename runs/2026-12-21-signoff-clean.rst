@@ -1,8 +1,8 @@
 Clean sign-off run of both levels
 =================================
 
-``make signoff`` from an empty build folder (a new link under
-/var/cache), on commit 86a456d: both levels to GDS with the top's ECO
+``make signoff`` from an empty build folder (a new link to a cache
+folder), on commit 86a456d: both levels to GDS with the top's ECO
 stage, the partition's whole run and the top's whole run, each with
 ``--record`` at ``-j 14``, then our own checks and the hand-off views.
 The first invocation, on commit b08330d, built both layouts from nothing
