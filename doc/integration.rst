@@ -160,8 +160,8 @@ therefore run while its reset is held.
      - ``core_clk``
      - All core-side logic, the flow tables and the slot states. Every port's
        input FIFO is emptied. The grid is cleared after release. Register
-       accesses to addresses from ``0x0100`` are answered with SLVERR while
-       the core is in reset.
+       accesses to addresses from ``0x0100`` are answered as given in
+       Firecrest-FHRX interface, section Registers.
    * - ``cfg_rst_n``
      - ``cfg_clk_out``
      - The AXI4-Lite slave and the configuration registers. Traffic, the
@@ -204,9 +204,9 @@ The testbench fails a run in which ``GRID_READY`` rises before the
      - ``drain_req_ready`` is a register that rises one cycle after the
        top's grid-ready register (``rtl/fhrx_drain.sv``).
    * - AXI4-Lite
-     - Four ``cfg_clk_out`` cycles after ``cfg_rst_n`` rises. Core-side
-       registers answer with SLVERR until the core-in-reset flag, synchronized
-       into ``cfg_clk``, has cleared.
+     - Four ``cfg_clk_out`` cycles after ``cfg_rst_n`` rises. A core-side
+       register access issued after ``core_rst_n`` has risen completes
+       normally (Firecrest-FHRX interface, section Registers).
    * - Symbol timing bus
      - Any time. Before the first tick after a core reset every packet is
        early and dropped.

@@ -72,8 +72,8 @@ What a reset of one domain alone does:
        as truncated. Each port then discards MAC beats until the first frame
        start after the clear has ended. ``drain_req_ready`` stays low until the
        clear ends. AXI4-Lite accesses to core-side registers (addresses
-       ``0x0100`` and above) issued or pending during the reset are answered
-       with SLVERR; the configuration registers below ``0x0100`` stay usable.
+       ``0x0100`` and above) are answered as given in `Registers`_, and the
+       configuration registers below ``0x0100`` stay usable.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave and the configuration registers return to their
        reset values, which take effect in the core at once. A transfer in
@@ -92,8 +92,8 @@ a reset of a port's MAC side or core side, the first beat that the port takes
 is a frame start; a MAC still in the middle of a frame then gives a frame that
 fails the header checks and is dropped. MAC beats
 that arrive while the port's MAC side or core side is in reset are discarded.
-An access issued in the first cycle after a reset ends is held off by its
-ready signal until the logic is out of reset, and then completes normally.
+An access issued in the first cycle after a reset ends is held until the
+logic is out of reset, and then completes normally.
 
 MAC receive streams
 -------------------
@@ -109,7 +109,9 @@ backpressure.
      - Description
    * - ``mack_tvalid``
      - 1
-     - Beat valid. Beats can have gaps between them.
+     - Beat valid. Beats can have gaps between them. A frame must reach its
+       last beat within 8,000 core cycles of its first (about 10,000 bytes at
+       10 Gb/s).
    * - ``mack_tdata``
      - 64
      - Frame bytes. The first byte of the beat is in bits 7:0.
@@ -229,9 +231,9 @@ Each PRB is one udCompParam byte, whose bits 3:0 are the exponent, followed by
 24 mantissas of udIqWidth bits (I0, Q0, I1, Q1 up to Q11), packed most
 significant bit first with no padding. A PRB therefore takes 1 + 3w bytes for
 a width of w bits. Sections follow each other until the eCPRI payload size is
-used up. A section whose header breaks a rule above, or a frame that ends before
-its payload size is used up, makes the frame malformed: it is handled as a bad
-frame from that point.
+used up. A section whose header breaks a rule above or that runs past the eCPRI
+payload size, or a frame that ends before its payload size is used up, makes the
+frame malformed: it is handled as a bad frame from that point.
 
 Block floating point
 ~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +346,10 @@ Frame outcome
 Every PRB of every section of an accepted frame is written to the grid as it
 arrives, and each PRB of which at least one RE was written is added to the
 frame's PRB mask. PRBs that a truncated or malformed frame never reached stay
-out of its mask, so they keep what an earlier packet committed there. After the last beat:
+out of its mask, so they keep what an earlier packet committed there. Which
+complete REs of the PRB in which a truncated or malformed frame stops are
+written is left open, and the PRB joins the mask if any of them was written.
+After the last beat:
 
 - a good frame commits its mask: the tracker marks those PRBs received, and the
   frame counts in ``FRAMES_GOOD``;
@@ -352,9 +357,14 @@ out of its mask, so they keep what an earlier packet committed there. After the 
   invalidate their mask: the tracker marks those PRBs not received, whatever
   another packet had set there before, and the frame counts in ``FRAMES_BAD``.
 
+A malformed frame invalidates its mask when the fault is found, and its
+remaining beats are discarded.
+
 A frame is truncated when a reset of its port ends it, or when the input FIFO
 overflows during it. Its following beats up to the next frame start are
-discarded. The commit or invalidate reaches the tracker only after every write
+discarded. A frame cut inside its first 26 bytes counts in ``FRAMES_OTHER``,
+like any frame that ends there, or not at all if none of its beats had left the
+input FIFO. The commit or invalidate reaches the tracker only after every write
 of the frame has been granted at its bank.
 
 Grid
@@ -491,17 +501,22 @@ Registers
 The AXI4-Lite slave has 16-bit byte addresses and 32-bit data, on
 ``cfg_clk_out``. Writes take the whole word, whatever ``s_axil_wstrb`` says. A
 read of an address that names no register returns 0, and a write to it is
-ignored; both answer OKAY. ``s_axil_awprot`` and ``s_axil_arprot`` are ignored.
+ignored; both answer OKAY. Address bits 1:0 are ignored. Bits outside the
+listed fields read 0 and ignore writes, and a write to an RO register is ignored
+and answers OKAY. ``s_axil_awprot`` and ``s_axil_arprot`` are ignored.
 The slave serves one transfer at a time. When a write address, write data and
 read address are all valid in one cycle, the write is served first.
 
 Addresses below ``0x0100`` are configuration registers on the register clock.
 Addresses from ``0x0100`` are core-side registers, reached through a bridge to
-the core clock; an access to them issued or pending while the core side is in
-reset is answered with SLVERR. The core side stays in reset until the
-release of ``core_rst_n`` has passed its synchronizer, so a second assertion
-before then extends the same reset, and an access that was held through both
-completes normally once the core is out of reset.
+the core clock. An access to a core-side register issued while ``core_rst_n``
+is low is answered with SLVERR, and so can be one in progress when
+``core_rst_n`` falls. One issued after ``core_rst_n`` has risen is held until
+the core side is out of reset and then completes normally. An access issued in
+the cycle in which ``core_rst_n`` rises, or in the three ``cfg_clk_out`` cycles
+before, can get either answer. An access counts as issued in the cycle of its
+last handshake, or, if it waits behind another transfer, in the cycle in which
+that transfer's response is taken.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +602,8 @@ completes normally once the core is out of reset.
      - 
      - Partition registers, below.
 
-``CONTROL`` should be changed only while no traffic arrives. Counters are 32
+``CONTROL`` should be changed only while no traffic arrives, and traffic may
+resume after the second tick that follows the write. Counters are 32
 bits, wrap, and are cleared by the core reset.
 
 Partition registers, at offsets from the partition's base:

@@ -711,14 +711,22 @@ and neither does a frame that is malformed before its first section. An on-time
 frame gives a ``TOK_SECTION``, then the section's numPrbu x (1 + 3w) bytes as
 ``TOK_DATA``, then the next section in the same way, and finally ``TOK_END``.
 A truncated or malformed frame can stop in the middle of a section. Its
-``TOK_END`` (with ``tok_good`` = 0) then follows at once, and ``port_unpack``
-drops the partial PRB. A late frame gives its ``TOK_SECTION`` tokens and its
-``TOK_END``, all with ``tok_late`` set, and no data.
+``TOK_END`` (with ``tok_good`` = 0) then follows at once. ``port_unpack`` writes
+the complete groups of four REs (w bytes each) of the PRB in which the frame
+stops and drops an incomplete group. A late frame gives its ``TOK_SECTION``
+tokens and its ``TOK_END``, all with ``tok_late`` set, and no data.
 
 At the tick that makes a the accepting symbol, ``port_flow`` inserts
 ``TOK_CLOSE`` for a - 1. It goes behind all tokens of frames that F3 decided
-for a - 1 and ahead of the tokens of frames decided after the tick. Up to two
-close tokens can wait behind one long frame.
+for a - 1 and ahead of the tokens of frames decided after the tick, so it waits
+while an accepted frame is still passing F3. Every frame ends within the time
+given in Firecrest-FHRX interface, section MAC receive streams. That is at least
+930 cycles less than a symbol (see `Slot life cycle`_), and a full input FIFO
+drains in about 120 cycles (32 beats at 2.08 bytes per cycle), so at most one
+tick falls inside a frame and at most one close token waits behind it. The
+close queue holds two and drops a third. A frame that spanned two ticks would
+also hold back the close token of the next symbol, whose report would then come
+late or be forced.
 
 Writes, events and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -731,8 +739,9 @@ and takes the ranges of its ``TOK_SECTION`` tokens instead. At ``TOK_END`` the
 partition sends one event with the frame's tag and stream: ``EV_LATE`` for a
 late frame, ``EV_COMMIT`` for a good one and ``EV_INVALIDATE`` otherwise.
 ``TOK_CLOSE`` becomes ``EV_CLOSE`` with the tag, stream 0 and an empty mask.
-Because the mask is committed or invalidated only after the frame's last beat,
-a bad frame with several sections leaves none of its sections marked received.
+Because the mask is committed or invalidated only at ``TOK_END``, after all the
+frame's sections, a bad frame with several sections leaves none of them marked
+received.
 
 Write credits are kept per lane, where the lane of a write is ``re_bank[1:0]``.
 A partition holds ``LANE_CREDITS`` = 2 credits of each lane, ``RE_CREDITS`` = 8
@@ -848,13 +857,15 @@ shifted out of that copy.
 
 Two queue entries per partition are enough because a partition sends at most
 one event per frame and one close marker per tick. At most a frame's event and
-the close marker behind it arrive close together. Even when all eight
-partitions send both to one slot at once, the tracker applies the 16 events in
-16 cycles, and the next frame's event comes at least a frame later, about 67
-cycles on the wire for the smallest frame. After the input FIFO has filled,
-frames leave it faster than the wire delivers them, but a frame with data still
-takes at least 12 cycles to write. The assertion ``queue_overflow`` in
-``fhrx_tracker`` fails on an event that arrives at a full queue, and
+the close marker behind it arrive close together. A frame lasts less than a
+symbol (see `Token stream`_), so it ends well before the second tick after its
+lookup, and the next close marker comes long after its event. Even when all
+eight partitions send both to one slot at once, the tracker applies the 16
+events in 16 cycles, and the next frame's event comes at least a frame later,
+about 67 cycles on the wire for the smallest frame. After the input FIFO has
+filled, frames leave it faster than the wire delivers them, but a frame with
+data still takes at least 12 cycles to write. The assertion ``queue_overflow``
+in ``fhrx_tracker`` fails on an event that arrives at a full queue, and
 ``order_overflow`` does the same for the list of up to 16 waiting batches, so
 every bench run checks this argument.
 
@@ -897,8 +908,8 @@ the deadline is flagged and never returns another symbol's data as valid.
 For the L1 schedule this means that symbol k can be drained from its symbol
 report, shortly after the tick to k + 1, until the tick to k + 2. The report
 waits for the last frame accepted for k, which can still be arriving on the
-wire. The longest frame (85 PRBs of 16-bit mantissas, about 4,200 bytes) takes
-about 3,360 cycles at 10 Gb/s. A full symbol of 16 streams at 85 PRBs drains in
+wire for as long as a frame may last (Firecrest-FHRX interface, section MAC
+receive streams). A full symbol of 16 streams at 85 PRBs drains in
 16 x 85 x 6 = 8,160 cycles at two REs per cycle.
 
 .. list-table::
@@ -910,19 +921,19 @@ about 3,360 cycles at 10 Gb/s. A full symbol of 16 streams at 85 PRBs drains in
      - Full drain fits
    * - 0
      - 71,400 cycles
-     - 68,000 cycles
+     - 63,400 cycles
      - yes
    * - 1
      - 35,700 cycles
-     - 32,300 cycles
+     - 27,700 cycles
      - yes
    * - 2
      - 17,900 cycles
-     - 14,500 cycles
+     - 9,900 cycles
      - yes
    * - 3
      - 8,930 cycles
-     - 5,570 cycles
+     - 930 cycles
      - no
 
 At mu = 3 a full drain fits only if the last frame of each symbol ends within
