@@ -78,7 +78,9 @@ module fhrx_clocks
     .rst_sync_n (core_root_rst_n)
   );
 
-  fhrx_reset_sync u_cfg_reset (
+  // The divider stops while both resets are held, so this synchronizer clears
+  // its output without a clock edge.
+  fhrx_reset_sync #(.CLEAR_OUTPUT(1'b1)) u_cfg_reset (
     .clk (cfg_root_clk),
     .rst_n (cfg_rst_n),
     .rst_sync_n (cfg_root_rst_n)

@@ -156,22 +156,33 @@ module port_cdc (
   assign room_for_beat = fill_level < POINTER_W'(DEPTH - 1);
 
   // frame tracking and writes
+  // The MAC may still be in a frame when this side leaves reset, and its
+  // payload can hold anything, so the first frame start is the beat after the
+  // first tlast. That tail goes into the FIFO as a single marker, which the
+  // core side counts as a discarded frame.
   logic frame_start_q;
+  logic tail_q;
   logic writing_q;
   logic write_beat;
   logic write_marker;
+  logic write_tail;
   logic frame_start_ok;
 
   assign frame_start_ok = in_valid_q && frame_start_q && write_run && room_for_beat;
   assign write_beat = frame_start_ok
                       || (in_valid_q && !frame_start_q && writing_q && write_run && room_for_beat);
   assign write_marker = in_valid_q && !frame_start_q && writing_q && write_run && !room_for_beat;
+  assign write_tail = in_valid_q && in_last_q && tail_q && write_run && room_for_beat;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_sync_n) begin
-      frame_start_q <= 1'b1;
+      frame_start_q <= 1'b0;
+      tail_q <= 1'b1;
       writing_q <= 1'b0;
     end else begin
+      if (in_valid_q && in_last_q) begin
+        tail_q <= 1'b0;
+      end
       if (in_valid_q) begin
         frame_start_q <= in_last_q;
         if (frame_start_q) begin
@@ -189,7 +200,7 @@ module port_cdc (
     if (!write_run) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
-    end else if (write_beat || write_marker) begin
+    end else if (write_beat || write_marker || write_tail) begin
       write_pointer_q <= write_pointer_q + POINTER_W'(1);
       write_gray_q <= binary_to_gray(write_pointer_q + POINTER_W'(1));
     end
@@ -199,8 +210,8 @@ module port_cdc (
   logic [ENTRY_W-1:0] storage [DEPTH];
   logic [ENTRY_W-1:0] write_value;
 
-  assign write_value = write_marker ? TRUNCATION_MARKER
-                                    : {in_user_q, in_last_q, in_bytes_q, in_data_q};
+  assign write_value = (write_marker || write_tail) ? TRUNCATION_MARKER
+                                                   : {in_user_q, in_last_q, in_bytes_q, in_data_q};
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic               entry_clock;
@@ -208,7 +219,7 @@ module port_cdc (
 
     fhrx_clock_gate u_entry_gate (
       .clk     (rx_clk),
-      .enable  ((write_beat || write_marker) && write_pointer_q[ADDR_W-1:0] == ADDR_W'(e)),
+      .enable  ((write_beat || write_marker || write_tail) && write_pointer_q[ADDR_W-1:0] == ADDR_W'(e)),
       .test_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -292,6 +303,7 @@ module port_cdc (
   // frame filter
   logic [ENTRY_W-1:0] read_entry;
   logic               read_last;
+  logic               read_tail;
   logic               passing_q;
   logic               dropping_q;
   logic               truncate_pending_q;
@@ -308,9 +320,11 @@ module port_cdc (
     end
   end
 
+  // A marker at a frame start stands for a tail that the MAC side discarded.
   assign read_last = read_entry[ENTRY_W-2];
+  assign read_tail = read_entry[67:64] == 4'd0;
   assign frame_start = !passing_q && !dropping_q;
-  assign accept_frame = port_enable && grid_ready;
+  assign accept_frame = port_enable && grid_ready && !read_tail;
   assign pop = read_run && !fifo_empty && skid_space && !truncate_pending_q;
   assign push_entry = pop && (passing_q || (frame_start && accept_frame));
   assign push_marker = truncate_pending_q && skid_space;

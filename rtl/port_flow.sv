@@ -540,7 +540,7 @@ module port_flow
     case (f2_kind_q)
       REC_SECTION: f2_emit = frame_accepted_q;
       REC_DATA: f2_emit = frame_on_time_q;
-      REC_END: f2_emit = frame_accepted_q && (frame_section_sent_q || f2_payload_q[GOOD_BIT]);
+      REC_END: f2_emit = frame_accepted_q && (frame_section_sent_q || f2_payload_q[GOOD_BIT] || frame_late_q);
       default: f2_emit = 1'b0;
     endcase
   end

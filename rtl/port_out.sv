@@ -180,7 +180,6 @@ module port_out
 
   logic [MASK_PRBS-1:0] section_prbs;
   logic [MASK_PRBS-1:0] frame_mask_q;
-  logic [3:0]           frame_stream_q;
   logic                 take_late;
   logic                 mask_enable;
   logic                 mask_clock;
@@ -251,12 +250,6 @@ module port_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_section) begin
-      frame_stream_q <= head.stream;
-    end
-  end
-
   mark_before_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(mark_q && send_end));
 
   // ------------------------------------------------------------------
@@ -292,7 +285,7 @@ module port_out
         ev_stream <= '0;
       end else begin
         ev_kind <= head.late ? EV_LATE : (head.good ? EV_COMMIT : EV_INVALIDATE);
-        ev_stream <= frame_stream_q;
+        ev_stream <= head.stream;
       end
     end
   end

@@ -624,6 +624,11 @@ module fhrx_tb;
     current_frame[port] = id;
     beats_sent[port] = 0;
     frame_states[id].start_cycle = cycle;
+    if (f.tail && !port_quiet[port] && !core_down) begin
+      frame_states[id].outcome = OUT_DISCARD;
+      count_port(port, DISCARDS);
+      return;
+    end
     if (core_quiet || port_quiet[port] || core_down) begin
       frame_states[id].outcome = OUT_IGNORED;
       return;
@@ -758,7 +763,18 @@ module fhrx_tb;
   endfunction
 
   function automatic void build_beats(frame_t f);
-    byte_queue_t bytes = build_frame(f);
+    byte_queue_t bytes;
+    if (f.tail) begin
+      for (int i = 0; i < 8; i++) begin
+        bytes.push_back(8'h00);
+      end
+    end else begin
+      bytes = build_frame(f);
+    end
+    queue_beats(f, bytes);
+  endfunction
+
+  function automatic void queue_beats(frame_t f, byte_queue_t bytes);
     int id = frames.size();
     frame_state_t state;
     state.outcome = OUT_PENDING;
@@ -1475,6 +1491,14 @@ module fhrx_tb;
     end
   endtask
 
+  // After a reset of its MAC side a port discards beats up to the first tlast,
+  // since the MAC may still be in a frame. A one-beat frame ends that.
+  function automatic frame_t tail_frame(int port);
+    frame_t f = new_frame(port, 0, 0, 0, mu, 0, 0, 8, 0);
+    f.tail = 1'b1;
+    return f;
+  endfunction
+
   // Initial reset: the core side first, so that cfg_clk_out runs while the
   // register side is still held and its synchronizers flush.
   task automatic power_on();
@@ -1503,6 +1527,13 @@ module fhrx_tb;
     end
     wait_cycles(12);
     monitors_on = 1'b1;
+
+    // ends the frame that each MAC may have been in, once both sides run
+    wait_cycles(150);
+    for (int p = 0; p < PORTS; p++) begin
+      send(tail_frame(p));
+    end
+    wait_ports_idle();
   endtask
 
   // An optional probe frame goes out before the first tick, when every packet is early.
@@ -1953,6 +1984,25 @@ module fhrx_tb;
     wait_closed(a);
     check_group(a, 3, 0, 1'b0, "commit after an invalidate");
     drain_all_written(a);
+
+    // Late packets without sections, good and bad, each get a late-data beat
+    // with the stream of their own flow (2), after a frame of flow 1 on port 1,
+    // which writes stream 3.
+    wait_window(200);
+    a = accepting;
+    send(frame_for(1, 1, flow_seq[1][1], a, 28, 4, 8));
+    f = frame_for(1, 0, flow_seq[1][0], symbol_wrap(a - 1, mu), 0, 0, 8);
+    f.sections = 0;
+    send(f);
+    f = frame_for(1, 0, flow_seq[1][0] + 1, symbol_wrap(a - 1, mu), 0, 0, 8);
+    f.sections = 0;
+    f.bad_fcs = 1'b1;
+    send(f);
+    wait_ports_idle();
+    wait_next(a);
+    wait_closed(a);
+    check_group(a, 3, 7, 1'b0, "frame of flow 1 before the late packets");
+    drain_all_written(a);
     finish_run();
   endtask
 
@@ -2099,7 +2149,8 @@ module fhrx_tb;
       send(frame_for(0, 0, 0, 0, 0, 1, 8));
       wait_ports_idle();
       wait_cycles(20);
-      check_reg(discards, 1, "port 0 DISCARDS of a frame during the grid clear");
+      // the first count also holds the tail that ended the power-up
+      check_reg(discards, (phase == 0) ? 2 : 1, "port 0 DISCARDS of a frame during the grid clear");
       @(posedge rx_clk[0]);
       repeat (phase + 1) @(posedge core_clk);
       pulse_core_reset(1);
@@ -2343,13 +2394,16 @@ module fhrx_tb;
     end
     @(posedge rx_clk[5]);
     rx_rst_n[5] <= 1'b1;
+    wait_cycles(150);
+    send(tail_frame(5));
     wait_ports_idle();
     port_quiet[5] = 1'b0;
     check_reg(port_base(5) + REG_PORT_STATUS, 32'h0, "PORT_STATUS.RX_IN_RESET after rx reset", 32'h1);
     wait_cycles(100);
 
     // R3: MAC-side reset in the middle of a frame over committed PRBs, then a
-    // frame start in the first cycle after the reset
+    // frame in the first cycle after the reset, which the port takes for the
+    // rest of the first one and discards
     send(frame_for(3, 0, 0, a, 0, 85, 8));
     while (beats_sent[3] < 150) begin
       @(posedge rx_clk[3]);
@@ -2385,7 +2439,76 @@ module fhrx_tb;
     check_group(a, 6, 3, 1'b0, "port 3 received after its reset");
     check_group(a, 10, 3, 1'b0, "port 5 received after its reset");
     drain_all_written(a);
+
+    // rx resets inside a frame that is not eCPRI but holds the first 32 bytes
+    // of a good frame of flow 0 at every fourth beat, so that a beat after the
+    // release can look like a frame start
+    embedded_frames();
     finish_run();
+  endtask
+
+  task automatic embedded_frames();
+    int delays [12] = '{8, 9, 10, 11, 24, 25, 26, 27, 40, 47, 53, 60};
+    int widths [12] = '{20, 20, 20, 20, 9, 9, 9, 9, 1, 3, 6, 14};
+    int good_address = port_base(0) + 16'h010 + 4 * FRAMES_GOOD;
+    int discard_address = port_base(0) + 16'h010 + 4 * DISCARDS;
+    int seq_address = port_base(0) + 16'h204;
+    logic [31:0] good_before;
+    logic [31:0] discards_before;
+    int a;
+
+    port_quiet[0] = 1'b1;
+    port_mode[0][FRAMES_OTHER] = UNKNOWN;
+    foreach (delays[attempt]) begin
+      byte_queue_t inner;
+      byte_queue_t outer;
+      int id;
+      wait_window(200);
+      a = accepting;
+      reg_read(good_address, good_before);
+      reg_read(discard_address, discards_before);
+      inner = build_frame(frame_for(0, 0, flow_seq[0][0], a, 4 * attempt, 1, 8));
+      for (int i = 0; i < 12; i++) begin
+        outer.push_back(inner[i]);
+      end
+      outer.push_back(8'h88);
+      outer.push_back(8'hB5);
+      while (outer.size() < 32) begin
+        outer.push_back(8'h00);
+      end
+      while (outer.size() < 1352) begin
+        outer.push_back(inner[outer.size() % 32]);
+      end
+      id = frames.size();
+      queue_beats(new_frame(0, 0, 0, a, mu, 0, 0, 8, 0), outer);
+      while (current_frame[0] != id || beats_sent[0] < delays[attempt]) begin
+        @(posedge rx_clk[0]);
+      end
+      rx_rst_n[0] <= 1'b0;
+      repeat (widths[attempt]) @(posedge rx_clk[0]);
+      rx_rst_n[0] <= 1'b1;
+      wait_ports_idle();
+      wait_cycles(100);
+
+      // the rest of the frame counts once in DISCARDS
+      count_port(0, DISCARDS);
+      check_reg(good_address, good_before,
+                $sformatf("FRAMES_GOOD after an rx reset %0d beats into a frame, %0d cycles long",
+                          delays[attempt], widths[attempt]));
+      check_reg(seq_address, flow_seq[0][0], "FLOW_SEQ of the embedded frames' flow");
+      check_reg(discard_address, discards_before + 1, "DISCARDS of the rest of the frame");
+    end
+    port_quiet[0] = 1'b0;
+
+    // the port takes the next frame
+    wait_window(200);
+    a = accepting;
+    send(frame_for(0, 0, flow_seq[0][0], a, 0, 20, 8));
+    wait_ports_idle();
+    wait_next(a);
+    wait_closed(a);
+    check_group(a, 0, 2, 1'b0, "port 0 received after the rx resets");
+    drain_all_written(a);
   endtask
 
   task automatic run_registers();
@@ -2427,8 +2550,9 @@ module fhrx_tb;
       check_reg(port_base(p) + REG_PORT_STATUS, 0, "PORT_STATUS", 32'h1);
       write_port_enable(p, 1'b1);
       check_reg(port_base(p) + REG_PORT_CONTROL, 1, "PORT_CONTROL");
+      // zero but for the tail that ended the power-up, in DISCARDS
       for (int c = 0; c < port_counter_total; c++) begin
-        check_reg(port_base(p) + 16'h010 + 4 * c, 0, port_counter_name[c]);
+        check_reg(port_base(p) + 16'h010 + 4 * c, port_expected[p][c], port_counter_name[c]);
       end
       // the whole table on the outer partitions, every third entry on the others
       step = (p == 0 || p == port_total - 1) ? 1 : 3;

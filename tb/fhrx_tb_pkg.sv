@@ -57,6 +57,7 @@ package fhrx_tb_pkg;
     int gap;
     int slow_from_beat;
     int slow_gap;
+    bit tail;
   } frame_t;
 
   function automatic frame_t new_frame(int port, int pc_id, int seq, int symbol, int mu,
@@ -88,6 +89,7 @@ package fhrx_tb_pkg;
     f.gap = 0;
     f.slow_from_beat = -1;
     f.slow_gap = 0;
+    f.tail = 1'b0;
     return f;
   endfunction
 
