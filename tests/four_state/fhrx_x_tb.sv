@@ -1,4 +1,5 @@
-// Four-state check of fhrx: no control output is unknown once reset is released
+// Four-state check of fhrx: no control output is unknown once reset is released,
+// and the partitions' registers hold their reset values after bring-up
 `timescale 1ns / 1ps
 
 module fhrx_x_tb;
@@ -225,13 +226,13 @@ module fhrx_x_tb;
     {rx_rst_n7, rx_rst_n6, rx_rst_n5, rx_rst_n4, rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} <= '1;
   endtask
 
-  // One AXI read of the core status, whose GRID_READY (bit 0) tells that the
-  // grid clear has run
-  task automatic read_status();
-    int waited = 0;
+  // One AXI read, with the number of register cycles it took
+  task automatic read_register(input int address, output logic [31:0] data, output logic [1:0] response,
+                               output int waited);
+    waited = 0;
     @(posedge cfg_clk_out);
     s_axil_arvalid <= 1'b1;
-    s_axil_araddr <= 16'(REG_CORE_STATUS);
+    s_axil_araddr <= 16'(address);
     s_axil_rready <= 1'b1;
     do begin
       @(posedge cfg_clk_out);
@@ -242,13 +243,49 @@ module fhrx_x_tb;
     end while (s_axil_rvalid !== 1'b1 && waited < ANSWER_LIMIT);
     s_axil_arvalid <= 1'b0;
     s_axil_rready <= 1'b0;
-    if (s_axil_rvalid !== 1'b1) begin
+    data = s_axil_rvalid === 1'b1 ? s_axil_rdata : 'x;
+    response = s_axil_rvalid === 1'b1 ? s_axil_rresp : 'x;
+  endtask
+
+  // the core status, whose GRID_READY (bit 0) tells that the grid clear has run
+  task automatic read_status();
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    read_register(REG_CORE_STATUS, data, response, waited);
+    if (waited >= ANSWER_LIMIT) begin
       $error("the read of CORE_STATUS got no response in %0d register cycles", ANSWER_LIMIT);
-    end else if (s_axil_rdata[0] !== 1'b1 || s_axil_rresp !== 2'b00) begin
-      $error("the read of CORE_STATUS gave %h with response %b, GRID_READY clear", s_axil_rdata, s_axil_rresp);
+    end else if (data[0] !== 1'b1 || response !== 2'b00) begin
+      $error("the read of CORE_STATUS gave %h with response %b, GRID_READY clear", data, response);
     end else begin
-      $display("read of CORE_STATUS: %h after %0d register cycles", s_axil_rdata, waited);
+      $display("read of CORE_STATUS: %h after %0d register cycles", data, waited);
     end
+  endtask
+
+  // Every partition's control, counters and flow table, which must read their
+  // reset value of 0 with OKAY. Returns the number of reads that did not.
+  task automatic read_partitions(output int wrong);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    int address;
+    int reads = 0;
+    wrong = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int word = 0; word < 10 + 2 * FLOW_ENTRIES; word++) begin
+        // PORT_CONTROL, the nine counters, then the flow table
+        address = 16'h1000 + 16'h400 * port + ((word < 10) ? ((word == 0) ? 0 : 16'h00C + 4 * word)
+                                                           : 16'h200 + 4 * (word - 10));
+        read_register(address, data, response, waited);
+        reads++;
+        if (response !== 2'b00 || data !== 32'd0) begin
+          $error("read of %h after bring-up gave %h with response %b, expected 00000000 with OKAY",
+                 address, data, response);
+          wrong++;
+        end
+      end
+    end
+    $display("read of partition registers: %0d reads, %0d not at their reset value", reads, wrong);
   endtask
 
   // One drain request for a single group of an unwritten symbol
@@ -280,9 +317,44 @@ module fhrx_x_tb;
     end
   endtask
 
+  // Power-up state: the register side's two reset synchronizers show their
+  // resets released, the divider and its synchronizer are at 0, and the slave holds
+  // a captured write of 800869BB to port 1 FLOW_ENTRY 3. Every other flop
+  // starts unknown. The resets fall just after time 0, as at power-up, so
+  // that their asynchronous clears act.
+  task automatic power_up_state();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    {rx_rst_n7, rx_rst_n6, rx_rst_n5, rx_rst_n4, rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} = '1;
+    dut.u_clocks.u_cfg_reset.meta_q = 1'b1;
+    dut.u_clocks.u_cfg_reset.sync_q = 1'b1;
+    dut.u_clocks.u_cfg_reset.hold_q = 1'b1;
+    dut.u_clocks.u_cfg_reset.rst_sync_n = 1'b1;
+    dut.u_regs.u_core_reset_sync.meta_q = 1'b1;
+    dut.u_regs.u_core_reset_sync.sync_q = 1'b1;
+    dut.u_regs.u_core_reset_sync.hold_q = 1'b1;
+    dut.u_regs.u_core_reset_sync.rst_sync_n = 1'b1;
+    dut.u_clocks.u_divider_reset.meta_q = 1'b0;
+    dut.u_clocks.u_divider_reset.sync_q = 1'b0;
+    dut.u_clocks.u_divider_reset.hold_q = 1'b0;
+    dut.u_clocks.u_divider_reset.rst_sync_n = 1'b0;
+    dut.u_clocks.divider_q = 1'b0;
+    dut.u_regs.run_q = 1'b1;
+    dut.u_regs.aw_full_q = 1'b1;
+    dut.u_regs.w_full_q = 1'b1;
+    dut.u_regs.ar_full_q = 1'b0;
+    dut.u_regs.aw_addr_q = 14'(16'h1618 >> 2);
+    dut.u_regs.w_data_q = 32'h800869BB;
+    dut.u_regs.state_q = dut.u_regs.XFER_IDLE;
+    dut.u_regs.request_toggle_q = 1'b0;
+    #0.1;
+  endtask
+
   initial begin
     automatic int failed = 0;
+    automatic int wrong;
 
+    power_up_state();
     apply_resets();
     core_cycles(4);
     sampling = 1'b1;
@@ -293,6 +365,8 @@ module fhrx_x_tb;
       core_cycles(1);
     end
     sampling = 1'b0;
+    read_partitions(wrong);
+    failed += wrong != 0;
 
     for (int control = 0; control < CONTROLS; control++) begin
       if (unknown_count[control] != 0) begin
@@ -306,7 +380,7 @@ module fhrx_x_tb;
              sampled, scan_first_unknown);
       failed++;
     end
-    $display("FOUR STATE %s: %0d control outputs and scan_out over %0d core cycles, %0d unknown",
+    $display("FOUR STATE %s: %0d control outputs and scan_out over %0d core cycles and the partitions' registers, %0d failed",
              failed ? "FAIL" : "PASS", CONTROLS, sampled, failed);
     $finish;
   end
