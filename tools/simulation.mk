@@ -1,7 +1,7 @@
 # Simulation checks with poppy: a scan shift through the chains of the placed
-# partition and of the top, and the top's control outputs in four states
-# after reset. This file is read before flow/flow.mk, so the flow's paths
-# appear in recipes only.
+# partition and of the top, and the top's control outputs and partition
+# registers in four states after reset. This file is read before
+# flow/flow.mk, so the flow's paths appear in recipes only.
 
 SIMULATION_EXE := poppy
 SIMULATION_THREADS := 2
@@ -152,4 +152,16 @@ four-state: $(SIMULATION_CELLS)
 	  else \
 	    grep -h '^ERROR' $(FOUR_STATE)/case/sim.log; \
 	    echo "Rejected as expected: tests/cases/fhrx_x_reset.sh"; \
+	  fi
+	@tests/cases/fhrx_x_power_up.sh rtl $(FOUR_STATE)/power_up/rtl
+	@$(call four_state,$(FOUR_STATE)/power_up/rtl,$(FOUR_STATE)/power_up/sim.log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "FAIL: the four-state check passed tests/cases/fhrx_x_power_up.sh"; exit 1; \
+	  elif ! grep -q '^FOUR STATE FAIL' $(FOUR_STATE)/power_up/sim.log; then \
+	    tail -5 $(FOUR_STATE)/power_up/sim.log; \
+	    echo "FAIL: the four-state check did not run on tests/cases/fhrx_x_power_up.sh"; exit 1; \
+	  else \
+	    grep -h '^ERROR' $(FOUR_STATE)/power_up/sim.log; \
+	    echo "Rejected as expected: tests/cases/fhrx_x_power_up.sh"; \
 	  fi
