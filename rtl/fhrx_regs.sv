@@ -84,7 +84,7 @@ module fhrx_regs
   logic core_port_reset;
   logic core_logic_reset;
 
-  fhrx_reset_sync #(.CLEAR_OUTPUT(1'b1)) u_core_reset_sync (
+  fhrx_reset_sync u_core_reset_sync (
     .clk (cfg_clk),
     .rst_n (core_port_rst_n),
     .rst_sync_n (core_port_sync_n)

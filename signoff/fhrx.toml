@@ -91,9 +91,9 @@ reason = "the register slave ignores the byte offset, the protection bits and th
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q", "u_regs.u_core_reset_sync.hold_q", "u_regs.u_core_reset_sync.rst_sync_n"]
+to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through the core-side synchronizer, the divider's synchronizer and the register bridge's core-in-reset synchronizer, which runs on the register clock and so clears all four of its stages"
+reason = "the core reset asserts asynchronously and is released through the core-side synchronizer, the divider's synchronizer and the register bridge's core-in-reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -105,6 +105,6 @@ reason = "the register reset asserts asynchronously at all four stages of its sy
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
-to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q", "u_regs.u_core_reset_sync.hold_q", "u_regs.u_core_reset_sync.rst_sync_n", "u_clocks.u_cfg_reset.meta_q", "u_clocks.u_cfg_reset.sync_q", "u_clocks.u_cfg_reset.hold_q", "u_clocks.u_cfg_reset.rst_sync_n"]
+to = ["u_clocks.u_core_reset.meta_q", "u_clocks.u_core_reset.sync_q", "u_clocks.u_divider_reset.meta_q", "u_clocks.u_divider_reset.sync_q", "u_regs.u_core_reset_sync.meta_q", "u_regs.u_core_reset_sync.sync_q", "u_clocks.u_cfg_reset.meta_q", "u_clocks.u_cfg_reset.sync_q", "u_clocks.u_cfg_reset.hold_q", "u_clocks.u_cfg_reset.rst_sync_n"]
 modes = ["shift"]
-reason = "in shift mode scan_clk clocks every reset synchronizer, which take their resets at the first two stages, and at all four in the two synchronizers on the register clock"
+reason = "in shift mode scan_clk clocks every reset synchronizer, which take their resets at the first two stages, and at all four in the register side's synchronizer"
