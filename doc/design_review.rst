@@ -49,19 +49,21 @@ Bench runs are named by their ``+test`` plusarg.
      - high, stale beats are written to the grid
      - A reset of either side resets both pointers. Each side's reset is
        synchronized into the other domain and held until both sides are in
-       reset. The frame in flight ends as truncated, and beats are discarded up
-       to the next frame start.
+       reset. The frame in flight ends as truncated. After ``rx_rst_n`` the
+       port discards beats up to the first ``tlast``, since the MAC may still be
+       in a frame, and after ``core_rst_n`` up to the next frame start.
      - ``+test=reset_rx`` and ``+test=reset_core``, each reset alone in
        mid-frame with the FIFO partly full, then a whole frame right after the
-       release
+       release, and in ``+test=reset_rx`` rx resets inside a frame that holds
+       a good frame at every fourth beat
    * - R4
      - ``core_rst_n`` alone stops the divider, so ``cfg_clk`` and
        ``cfg_clk_out`` stop. The AXI4-Lite master freezes, and a pending read
        does not complete.
      - high, the host's register bus hangs
      - The divider is reset only while ``core_rst_n`` and ``cfg_rst_n`` are
-       both asserted. The bridge answers SLVERR while the core side is in reset
-       and drops stale responses.
+       both asserted. The bridge answers SLVERR to an access issued while the
+       core side is in reset and drops stale responses.
      - ``+test=reset_core``, a core reset during an AXI4-Lite read and write,
        then an access in the first cycle after the release
    * - R5
@@ -144,8 +146,11 @@ Bench runs are named by their ``+test`` plusarg.
        register write.
      - medium, it can happen only at the assertion of a reset
      - Two plain flops behind each synchronizer drive the domain's resets, so
-       assertion and release are both timed.
-     - timing of the reset paths at sign-off, ``+test=reset_cfg``
+       assertion and release are both timed. The register side's synchronizer
+       clears them too, since its clock can stop in reset, and the bridge's
+       core half takes that assertion no later than the slave.
+     - timing of the reset paths at sign-off, ``+test=reset_cfg``, the
+       four-state check from a power-up state with a captured write
    * - R13
      - Ports took frames during the 2,048-cycle grid clear after a core reset.
        Their words were overwritten with zero by the clear while their commits

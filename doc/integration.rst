@@ -147,8 +147,10 @@ synchronizer of two cleared stages and two plain flops in its own domain
 (``rtl/fhrx_reset_sync.sv``). The plain flops have no reset, so a reset
 reaches the logic only on edges of its clock. It takes effect at most three
 edges after the pin falls, and the logic leaves reset four edges after the
-pin rises (Firecrest-FHRX interface, Clocks and resets). A clock must
-therefore run while its reset is held.
+pin rises (Firecrest-FHRX interface, Clocks and resets). ``core_clk`` and
+every ``rx_clk`` must therefore run while their resets are held. The register
+side's synchronizer clears its two output flops as well, because
+``cfg_clk_out`` stops while both ``core_rst_n`` and ``cfg_rst_n`` are held.
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +173,11 @@ therefore run while its reset is held.
      - The MAC side of port k and its input FIFO. Other ports keep running.
 
 The divider that makes ``cfg_clk_out`` is held only while both
-``core_rst_n`` and ``cfg_rst_n`` are asserted. It stops a few core cycles
-after both are asserted, and the plain flops of the register side's
-synchronizer may not yet have taken the reset by then. The register side is
-therefore reset reliably only while ``core_rst_n`` is released. The
-testbench powers up as follows, and the chip should do the same:
+``core_rst_n`` and ``cfg_rst_n`` are asserted, and stops a few core cycles
+after both are. The register side and the bridge to the core side are held in
+reset from the fall of ``cfg_rst_n`` all the same, and take the reset at the
+first edge of ``cfg_clk_out`` when it starts again. The testbench and the
+four-state check power up as follows:
 
 #. Assert all resets with ``core_clk`` and the ``rx_clk`` clocks running.
 #. Hold them for 40 core cycles, then release ``core_rst_n``. ``cfg_clk_out``
@@ -199,7 +201,10 @@ The testbench fails a run in which ``GRID_READY`` rises before the
    * - MAC stream k
      - The first frame start after ``re_grid_ready`` has risen, both the
        MAC side and the core side of port k are out of reset, and the port's
-       ``PORT_CONTROL.ENABLE`` is set. Beats before it are discarded.
+       ``PORT_CONTROL.ENABLE`` is set. Beats before it are discarded. After
+       ``rx_rst_nk`` rises, the first frame start is the beat after the first
+       ``tlast`` (Firecrest-FHRX interface, MAC receive streams), so the MAC's
+       first frame after power-up is discarded.
    * - Drain port
      - ``drain_req_ready`` is a register that rises one cycle after the
        top's grid-ready register (``rtl/fhrx_drain.sv``).

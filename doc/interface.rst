@@ -54,7 +54,9 @@ Each reset is released through a synchronizer in its own domain, so the logic
 leaves reset four cycles of its clock after the port rises. The divider that
 makes ``cfg_clk_out`` is reset only while both ``core_rst_n`` and
 ``cfg_rst_n`` are low, so ``cfg_clk_out`` keeps running through a reset of
-either one alone.
+either one alone. The register side's synchronizer also clears its output at
+once, so the AXI4-Lite slave is held in reset while ``cfg_rst_n`` is low, even
+when ``cfg_clk_out`` has stopped.
 
 What a reset of one domain alone does:
 
@@ -83,16 +85,14 @@ What a reset of one domain alone does:
    * - ``rx_rst_nk``
      - The MAC side of port k returns to reset, and its input FIFO is emptied.
        The frame in flight on port k ends as truncated, and port k discards
-       MAC beats until the first frame start after both its MAC side and its
-       core side are out of reset. Other ports are not affected.
+       MAC beats up to its first frame start after the release, as given in
+       `MAC receive streams`_. Other ports are not affected.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
-signals fall at most 3 cycles of their clock after the reset port falls. After
-a reset of a port's MAC side or core side, the first beat that the port takes
-is a frame start; a MAC still in the middle of a frame then gives a frame that
-fails the header checks and is dropped. MAC beats
-that arrive while the port's MAC side or core side is in reset are discarded.
-An access issued in the first cycle after a reset ends is held until the
+signals fall at most 3 cycles of their clock after the reset port falls. MAC
+beats that arrive while the port's MAC side or core side is in reset are
+discarded, and the first beat that the port takes after either reset is a frame
+start. An access issued in the first cycle after a reset ends is held until the
 logic is out of reset, and then completes normally.
 
 MAC receive streams
@@ -125,8 +125,11 @@ backpressure.
      - 1
      - On the last beat: the frame is bad (FCS error). Ignored on other beats.
 
-The MAC removes the FCS. A frame starts with the beat after a ``tlast`` beat,
-or with the first beat after reset.
+The MAC removes the FCS. A frame starts with the beat after a ``tlast`` beat.
+A MAC may still be in the middle of a frame when ``rx_rst_nk`` rises, and its
+payload can hold anything, so after that release the port takes the beat after
+the first ``tlast`` beat as its first frame start. This holds at power-up too:
+the first frame that the MAC sends after ``rx_rst_nk`` rises is discarded.
 
 Frame format
 ~~~~~~~~~~~~
@@ -670,8 +673,10 @@ Partition registers, at offsets from the partition's base:
      - ``DISCARDS``
      - RO
      - 0
-     - Frames discarded whole: while the port is disabled, before the grid
-       clear has ended, or after a reset up to the next frame start.
+     - Frames discarded whole, while the port is disabled or before the grid
+       clear has ended. The beats that the port discards after ``rx_rst_nk``
+       rises, up to its first frame start, count once, unless their last beat
+       arrives while the port is still in reset.
    * - 0x200 + 8e
      - ``FLOW_ENTRY``
      - RW

@@ -560,11 +560,21 @@ register path on different edges and make a false register write. A partition
 synchronizes its ``core_rst_n`` and ``rx_rst_n`` itself, and the top passes
 them through from its ports.
 
+``cfg_clk`` stops while ``core_rst_n`` and ``cfg_rst_n`` are both asserted
+(below), so the register side's synchronizer clears its plain flops with the
+reset as well (``CLEAR_OUTPUT``). The slave and the bridge's core half are then
+in reset from the fall of ``cfg_rst_n``, whether ``cfg_clk`` runs or not, and a
+write that the slave held at power-up never starts. The assertion no longer
+reaches the register side on a timed edge, but the core half reads the same
+signal on ``core_clk``, whose edges include every ``cfg_clk`` edge, so it is in
+reset no later than the slave and follows the request toggle from then on.
+
 The divider's synchronous reset is asserted only while ``core_rst_n`` and
 ``cfg_rst_n`` are both asserted, each synchronized into ``core_clk``. A reset of
 either domain alone therefore leaves ``cfg_clk`` and ``cfg_clk_out`` running. A
-core-in-reset flag is synchronized into ``cfg_clk`` with ``fhrx_sync``, and the
-register bridge uses it to answer core-side accesses with SLVERR.
+core-in-reset flag is synchronized into ``cfg_clk`` by a reset synchronizer of
+the bridge, with plain output flops because the bridge reads it as data, and
+the bridge uses it to answer core-side accesses with SLVERR.
 
 A reset of either side of a port's input FIFO resets both pointers. Each side's
 reset is synchronized into the other domain and held there until both sides are
@@ -707,14 +717,16 @@ under ``tok_valid`` and ``tok_ready``, in frame order. The kinds are those of
 
 Only frames that pass the flow lookup and the sequence check and are on time or
 late produce tokens. Early, dropped, unknown-flow and non-IQ frames produce none,
-and neither does a frame that is malformed before its first section. An on-time
+and neither does an on-time frame that ends bad or malformed before its first
+section. An on-time
 frame gives a ``TOK_SECTION``, then the section's numPrbu x (1 + 3w) bytes as
 ``TOK_DATA``, then the next section in the same way, and finally ``TOK_END``.
 A truncated or malformed frame can stop in the middle of a section. Its
 ``TOK_END`` (with ``tok_good`` = 0) then follows at once. ``port_unpack`` writes
 the complete groups of four REs (w bytes each) of the PRB in which the frame
 stops and drops an incomplete group. A late frame gives its ``TOK_SECTION``
-tokens and its ``TOK_END``, all with ``tok_late`` set, and no data.
+tokens and its ``TOK_END``, all with ``tok_late`` set, and no data, whether it
+ends good or bad.
 
 At the tick that makes a the accepting symbol, ``port_flow`` inserts
 ``TOK_CLOSE`` for a - 1. It goes behind all tokens of frames that F3 decided
@@ -736,7 +748,7 @@ is added to the mask in the cycle after its first RE is sent, so a frame that
 is truncated or malformed part way leaves out the PRBs it never reached, and
 those keep what an earlier packet committed there. A late frame writes no data
 and takes the ranges of its ``TOK_SECTION`` tokens instead. At ``TOK_END`` the
-partition sends one event with the frame's tag and stream: ``EV_LATE`` for a
+partition sends one event with the tag and stream that ``TOK_END`` carries: ``EV_LATE`` for a
 late frame, ``EV_COMMIT`` for a good one and ``EV_INVALIDATE`` otherwise.
 ``TOK_CLOSE`` becomes ``EV_CLOSE`` with the tag, stream 0 and an empty mask.
 Because the mask is committed or invalidated only at ``TOK_END``, after all the
@@ -769,7 +781,12 @@ Frame start and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``re_grid_ready`` is low, a partition discards MAC beats, and after it
-rises the partition takes nothing before the first frame start. The input FIFO
+rises the partition takes nothing before the first frame start. After a reset
+of its MAC side, ``port_cdc`` cannot tell whether the MAC is still in a frame,
+so it takes the beat after the first ``tlast`` as the first frame start. It
+writes one marker for the beats it skipped into the FIFO at that ``tlast``
+(an entry of zero bytes with last set, which no MAC beat has), and the core
+side counts a marker at a frame start in ``DISCARDS``. The input FIFO
 is written at the MAC rate of 1.25 bytes per core cycle. At one RE per cycle the
 partition reads at least 2.08 bytes per cycle (8-bit mantissas, 25 bytes per 12
 REs), so the FIFO fills only while the crossbar withholds credits. When it
