@@ -2509,6 +2509,26 @@ module fhrx_tb;
     wait_closed(a);
     check_group(a, 0, 2, 1'b0, "port 0 received after the rx resets");
     drain_all_written(a);
+
+    // a frame of one beat, then a frame while the port is disabled, which
+    // must still be discarded whole
+    begin
+      byte_queue_t runt;
+      frame_t f = new_frame(0, 0, 0, 0, mu, 0, 0, 8, 0);
+      f.header_fault = HEADER_ETHERTYPE;
+      for (int i = 0; i < 8; i++) begin
+        runt.push_back(8'h02 + 8'(i));
+      end
+      wait_window(200);
+      queue_beats(f, runt);
+      wait_ports_idle();
+      wait_cycles(100);
+      write_port_enable(0, 1'b0);
+      send(frame_for(0, 0, flow_seq[0][0], accepting, 40, 4, 8));
+      wait_ports_idle();
+      wait_cycles(100);
+      write_port_enable(0, 1'b1);
+    end
   endtask
 
   task automatic run_registers();
