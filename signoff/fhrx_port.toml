@@ -77,8 +77,8 @@ reason = "the FIFO's Gray-coded pointers and the reset handshake flags, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.g_entry[*].entry_q"]
-to = ["u_cdc.dropping_q", "u_cdc.passing_q", "u_cdc.skid_q"]
-reason = "FIFO words, read on core_clk only behind the synchronized write pointer, which shows them written and stable"
+to = ["u_cdc.dropping_q", "u_cdc.passing_q", "u_cdc.skid_q", "u_cdc.count_discard", "u_cdc.skid_count_q", "u_cdc.skid_tail_q"]
+reason = "FIFO words, read on core_clk only behind the synchronized write pointer, which shows them written and stable; a marker at a frame start also decides the discard count and the skid push"
 
 [[crossing]]
 scheme = "reset"
