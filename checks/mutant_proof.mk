@@ -1,4 +1,4 @@
-# Unbounded proofs that survivors 104 and 94 of the top's mutant draw are equivalent
+# Unbounded proofs that survivors 105 and 95 of the top's mutant draw are equivalent
 
 .PHONY: mutant-proof
 
@@ -16,9 +16,9 @@ PARSE_MITER := --wrapper checks/mutant_proof/parse_miter.sv --engine induction -
 # against itself, since every output of the drain is a register.
 mutant-proof:
 	@python3 checks/mutant_proof/prove.py $(DRAIN_MITER) --timeout $(MUTANT_PROOF_TIMEOUT) \
-	  checks/mutant_proof/survivor_104.py $(MUTANT_PROOF)/survivor_104
+	  checks/mutant_proof/survivor_105.py $(MUTANT_PROOF)/survivor_105
 	@python3 checks/mutant_proof/prove.py $(PARSE_MITER) --timeout $(MUTANT_PROOF_TIMEOUT) \
-	  checks/mutant_proof/survivor_94.py $(MUTANT_PROOF)/survivor_94
+	  checks/mutant_proof/survivor_95.py $(MUTANT_PROOF)/survivor_95
 	@for edit in tests/cases/mutant_proof/*.py; do \
 	  name=$$(basename $$edit .py); \
 	  case $$name in \

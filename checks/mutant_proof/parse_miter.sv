@@ -82,7 +82,7 @@ module parse_miter (
   // outputs compared in every cycle
   // rec_slot is compared only with rec_valid asserted. The empty queue shows
   // its free entry, which is written every cycle from slot_q, and slot_q may
-  // change between frames (survivor 94 loads it at every header beat). The
+  // change between frames (survivor 95 loads it at every header beat). The
   // flow stage registers rec_slot on every advance but uses the slot only in
   // the symbol number of a valid header record, so it never sees the value
   // shown with rec_valid low.

@@ -1,4 +1,4 @@
-# Survivor 104 of the top's mutant draw: request_new stuck at 1 as the
+# Survivor 105 of the top's mutant draw: request_new stuck at 1 as the
 # condition of the generator's load, for gen_stream alone. The other
 # generator registers keep their if/else-if.
 MODULE = "fhrx_drain"

@@ -1,4 +1,4 @@
-# Survivor 94 of the top's mutant draw. The draw names the if (vlan_q) of
+# Survivor 95 of the top's mutant draw. The draw names the if (vlan_q) of
 # the beat-3 header fields, but the mutated netlist forces the match of the
 # 2'd3 item of case (beat_index_q) in ST_HEAD, and only in the logic of
 # slot_d. There slot_q takes the beat-3 slot field, chosen by vlan_q as
