@@ -10,11 +10,12 @@ sixteen ``fakeram7_2048x39`` banks. The chip sees only the top's pins, but
 the partition's views ship with it, because the top's netlist and timing
 views refer to it.
 
-These notes are for release 1.0, commit b8d8925. Each figure below names
-the run record under ``runs/`` or the command that made it. Unless a row
-says otherwise, figures come from the release check of that commit
-(runs/2026-12-22-release.rst): the sign-off runs of both levels and our own
-checks in one ``make signoff`` from an empty build folder.
+These notes are for the layouts of runs/2026-12-22-rtl-mends.rst, built
+from the RTL of commit b86eab4, which mends four faults of release 1.0
+(commit b8d8925). Each figure below names the run record under ``runs/`` or
+the command that made it. Unless a row says otherwise, figures come from
+that record: the sign-off runs of both levels and our own checks in
+``make signoff``, from a build folder that started empty.
 
 Block and placement
 -------------------
@@ -27,18 +28,18 @@ Block and placement
      - Contents
      - Source
    * - ``fhrx``
-     - 511.056 x 534.330
-     - 8 partitions, 16 banks, 75,156 placed cells, 46.23% utilization
-     - runs/2026-12-22-release.rst
+     - 510.840 x 534.330
+     - 8 partitions, 16 banks, 74,336 placed cells, 46.18% utilization
+     - runs/2026-12-22-rtl-mends.rst
    * - ``fhrx_port``
-     - 119.88 x 61.29 (core 117.72 x 59.13)
-     - 24,964 placed cells without taps, 57.9% utilization
-     - runs/2026-12-22-release.rst
+     - 119.664 x 61.290 (core 117.50 x 59.13)
+     - 24,826 placed cells without taps, 57.8% utilization
+     - runs/2026-12-22-rtl-mends.rst
 
 Inside the top, the partitions stand in one column on the west side, all in
 orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
 the north (y = 470.88 µm) and ``u_port7`` at the south (y = 2.16 µm),
-66.96 µm apart. The banks form two rows of eight from x = 202.23 µm, with the west bank of
+66.96 µm apart. The banks form two rows of eight from x = 202.01 µm, with the west bank of
 each pair mirrored (FN) so that both face the channel between them. These
 places were read from the top's final DEF.
 
@@ -106,20 +107,21 @@ Clocks
 count from the mean arrival of ``core_clk`` at the block's own port
 registers, so the chip's tree must feed the block's ``core_clk`` pin early by
 the block's insertion delay, as it would a large group of its own flops.
-The plan allows 595 ps from the pin to the flops of both levels. Flat timing
-of both levels (``make flat-timing``, with the netlists and parasitics of the
-release check's whole sign-off runs) gave at SS:
+The plan allows 595 ps from the pin to the flops of both levels, which
+these layouts miss (an open item, below). Flat timing of both levels
+(``make flat-timing``, with the netlists and parasitics of the whole
+sign-off runs) gave at SS:
 
 ::
 
-    core_clk insertion 577.3 ps, limit 595 ps
-    core_clk skew 77.6 ps, limit 100 ps
-    cfg_clk insertion 191.6 ps, limit 420 ps
-    rx_clk0 insertion in u_port0 162.4 ps, skew 10.2 ps
+    FAIL: core_clk insertion 622.9 ps, over the limit of 595 ps
+    core_clk skew 75.5 ps, limit 100 ps
+    cfg_clk insertion 201.0 ps, limit 420 ps
+    rx_clk0 insertion in u_port0 157.8 ps, limit 350 ps
 
 The top's Liberty views carry the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
-``final/fhrx_slow.lib`` they span 206 to 260 ps and 611 to 708 ps for
+``final/fhrx_slow.lib`` they span 229 to 280 ps and 656 to 746 ps for
 ``core_clk`` over its slew table. The port budgets count from
 the mean arrival, not from either bound. The four scheduled groups of
 registers, offset from the rest by up to 80 ps on purpose, do not change
@@ -250,20 +252,20 @@ feeds each rail at those pins.
      - Source
    * - Static IR drop, partition
      - 0.5%
-     - 0.091%
-     - runs/2026-12-22-release.rst
+     - 0.081%
+     - runs/2026-12-22-rtl-mends.rst
    * - Static IR drop, top
      - 1.5%
-     - 1.06% on ``VDD``, 0.92% on ``VSS``
-     - runs/2026-12-22-release.rst
+     - 0.55% on ``VDD``, 0.58% on ``VSS``
+     - runs/2026-12-22-rtl-mends.rst
    * - Power of one partition, workload run at TT
      -
-     - 5.87 mW
-     - runs/2026-12-22-release.rst
+     - 5.84 mW
+     - runs/2026-12-22-rtl-mends.rst
    * - Power of the block, workload run at TT
      -
-     - 144.46 mW, the partitions counted with their own run's power
-     - runs/2026-12-22-release.rst
+     - 144.40 mW, the partitions counted with their own run's power
+     - runs/2026-12-22-rtl-mends.rst
 
 The workload is the activity of the bench's sustained run
 (``+test=workload``).
@@ -382,18 +384,11 @@ definition and a manifest.
      - Layout
      - Sign-off
    * - ``fhrx_port``
-     - commit b8d8925
-     - SIGNOFF PASS, 26 checks passed (runs/2026-12-22-release.rst)
+     - RTL of commit b86eab4
+     - SIGNOFF PASS, 27 checks passed (runs/2026-12-22-rtl-mends.rst)
    * - ``fhrx``
-     - commit b8d8925
-     - SIGNOFF PASS, 28 checks passed (runs/2026-12-22-release.rst)
-
-The ``lock`` check of both runs was not applicable in the fresh clone of the
-release check, which has no reference copy of the locked limits beside it;
-``signoff lock`` passes in the project's working checkout on the same
-limits files. The partition's layout is the same, bit for bit, as in the
-clean run of commit 86a456d (runs/2026-12-21-signoff-clean.rst), where it
-also passed, with ``lock`` compared.
+     - RTL of commit b86eab4
+     - SIGNOFF PASS, 29 checks passed (runs/2026-12-22-rtl-mends.rst)
 
 Worst slacks of both levels are in the README's status table.
 
@@ -436,8 +431,7 @@ corner, with a tolerance of 5 ps or 5% of the figure, whichever is larger:
 Each check has damaged models that it must reject
 (``make handoff-models-cases``, ``make handoff-models-flat-cases``).
 
-Results in the release check, with differences as model less reference
-(ps):
+Results on these layouts, with differences as model less reference (ps):
 
 .. list-table::
    :header-rows: 1
@@ -450,40 +444,37 @@ Results in the release check, with differences as model less reference
    * - ``fhrx_port``
      - its netlist
      - 54 (3 corners x 18)
-     - clock to output -0.1 to +0.3; setup at ``re_grid_ready`` -3.9 to
-       -4.1 (the worst, at TT); every other setup and hold within 0.1
+     - within 0.3
      - pass
    * - ``fhrx_port``
      - ``u_port0`` and ``u_port7`` flat in the top
      - 108 (3 corners x 2 instances x 18)
-     - clock to output +2.5 to +7.2, the model always later; setup and
-       hold within 3.4. The nearest to its bound is the fast model's
-       latest clock to output at ``cfg_ack`` of ``u_port0``, +7.0 against
-       7.7
-     - pass
+     - clock to output +0.4 to +11.1, the model always later; setup and
+       hold within 1.9. The fast model's clock to output at ``cfg_ack`` of
+       ``u_port0`` is +10.8 (latest) and +9.0 (earliest) against bounds of
+       8.8 and 7.5
+     - fail at those two figures (open)
    * - ``fhrx``
      - its netlist, partitions as their models
      - 48 (3 corners x 16)
-     - within 0.9 (clock to output at ``drain_valid``, TT)
+     - within 0.9 (clock to output at ``drain_req_ready``, TT)
      - pass
    * - ``fhrx``
      - the top flat, partitions as netlists
      - 48
-     - within 0.9
+     - within 0.7
      - pass
 
 The partition model's clock-to-output figures are later than flat timing
 at every corner. Flat timing sees the resistance of the top's wire on each
 output, where the model takes it as a lumped load. A top that times its
 paths from the partition's outputs through the model is therefore up to
-7.2 ps pessimistic for setup and up to 6.0 ps optimistic for hold (the
+11.1 ps pessimistic for setup and up to 9.1 ps optimistic for hold (the
 earliest clock to output at ``cfg_ack`` of ``u_port0``). Flat timing of the
-whole block (``make flat-timing``) times those paths without models: the
-worst hold across the level boundary is +17.0 ps at FF, from ``u_port2``
-into the tracker. The top's input setup figures are negative at
+whole block (``make flat-timing``) times those paths without models. The top's input setup figures are negative at
 ``sym_valid``, ``drain_req_valid`` and ``drain_req_tag[0]`` because they
 are counted from the clock edge at the pin, which reaches the registers
-about 540 ps later; they are not misses. The reports are
+about 580 ps later; they are not misses. The reports are
 ``build/handoff/<level>/model_check.txt`` and ``flat_model_check.txt``.
 
 On the layouts of the clean run (commit 86a456d), views written from the
@@ -510,10 +501,20 @@ Open items in signoff/pending:
 
    * - Item
      - State
+   * - ``core_clk`` insertion through the hierarchy
+     - 622.9 ps against at most 595 ps in flat timing at SS. The chip sees
+       it in the top's ``max_clock_tree_path`` arcs.
+   * - Tracker bitmap group of the skew schedule
+     - 17 of 2,816 endpoints up to 2.8 ps earlier than the group's
+       tolerance; internal to the block.
+   * - Fast timing model of ``fhrx_port`` at ``cfg_ack``
+     - Clock to output 10.8 ps later than flat timing against a bound of
+       8.8 ps; the top's own sign-off times that path through the model,
+       and flat timing of the block times it without.
    * - Total placed cells
-     - 274,868 without taps against about 202,000 estimated; the plan's
+     - 272,944 without taps against about 202,000 estimated; the plan's
        Cell count corrects the planned size to about 275,000.
-   * - Mutant 108 (the flow stage's byte count during a stall)
+   * - Mutant 109 (the flow stage's byte count during a stall)
      - Argued unreachable at 1.0 GHz, not proved.
-   * - Mutants 10 and 103 (input FIFO entry clock gates)
+   * - Mutants 10 and 110 (input FIFO entry clock gates)
      - Argued equivalent within the specification, not proved.

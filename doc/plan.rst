@@ -1528,5 +1528,6 @@ runs of both levels called for no further RTL change: the placement paths that
 the plan's fences had lengthened were closed by keeping the crossbar and
 tracker logic in the spine, not by extra register stages. From the freeze on,
 CI also measures coverage (90% of lines and branches), and a change to the RTL
-comes only as an ECO, with its patch, its script on the routed database and
-its own sign-off configuration.
+comes either as an ECO, with its patch, its script on the routed database and
+its own sign-off configuration, or as a new layout run of both levels. Either
+way both levels pass sign-off again, with flat timing and our own checks.

@@ -88,9 +88,9 @@ there.
 Planned against achieved
 ------------------------
 
-Figures from ``make skew-schedule`` in the release check of release 1.0
-(runs/2026-12-22-release.rst), on the routed layouts that ``make signoff``
-built from commit b8d8925. Offsets are in ps.
+Figures from ``make skew-schedule`` on the routed layouts of
+runs/2026-12-22-rtl-mends.rst, built from the RTL of commit b86eab4.
+Offsets are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +104,27 @@ built from commit b8d8925. Offsets are in ps.
    * - ``sequence_loop``
      - 18
      - +50
-     - +46.1 / +47.6 / +49.3
-     - +25.3 / +25.8 / +26.6
-     - -3.9
+     - +47.8 / +48.2 / +48.7
+     - +25.3 / +26.2 / +26.8
+     - -2.2
    * - ``sram_clock``
      - 16
      - -80
-     - -89.1 / -81.5 / -77.2
-     - -53.1 / -48.9 / -44.3
-     - -9.1
+     - -84.3 / -77.9 / -72.6
+     - -50.1 / -42.6 / -33.4
+     - +7.4
    * - ``bank_arbiter``
      - 1,216
      - +60
-     - +51.5 / +62.6 / +70.0
-     - +26.9 / +32.1 / +37.8
-     - +10.0
+     - +54.6 / +64.0 / +70.5
+     - +27.0 / +32.9 / +37.6
+     - +10.5
    * - ``tracker_bitmap``
      - 2,816
      - -40
-     - -54.3 / -45.7 / -38.1
-     - -33.6 / -27.2 / -21.1
-     - -14.3
+     - -55.8 / -45.8 / -36.0
+     - -33.3 / -25.9 / -16.8
+     - -15.8
    * - limit
      -
      -
@@ -132,23 +132,21 @@ built from commit b8d8925. Offsets are in ps.
      - at most 120 ps
      - at most 15
 
-The references were 154.1 ps at SS and 87.2 ps at FF in the partition
-(3,441 registers), and 537.9 ps at SS and 321.4 ps at FF at the top (9,871
+The references were 168.7 ps at SS and 100.0 ps at FF in the partition
+(3,437 registers), and 574.6 ps at SS and 333.0 ps at FF at the top (9,871
 registers).
 
-Every group lies within its bounds. The bank arbiter group needed a fix
-after routing. On the layout of the clean sign-off run (commit 86a456d),
-routing had made the chains of banks 3, 7, 11 and 15 about 20 ps faster
-than the clock tree's estimate, and 271 of its endpoints were more than
-15 ps early at SS (+35.6 ps at the earliest). The SRAM clock ECO, which
-retunes the SRAM clock pins after routing, now retunes the arbiter chains
-in the same way, sizing each chain's last driver to the mean miss of its
-pins (``flow/fhrx/sram_clock_eco.tcl``, commit 5cb3599). The group's
-worst miss is now 10.0 ps late, on the latest pins.
-
-The tracker bitmap is within its bounds with 0.7 ps to spare. Its earliest
-registers, in row 1 of slot 0, are 14.3 ps ahead of the plan. This is the
-nearest any group comes to its bound.
+The tracker bitmap group misses its bound: 17 of its 2,816 endpoints, in
+row 7 of slot 0, are up to 15.8 ps ahead of the plan at SS, 0.8 ps beyond
+the 15 ps allowed. It stands open in signoff/pending. Every other group lies
+within its bounds. The bank arbiter group needed a fix after routing. On
+the layout of the clean sign-off run (commit 86a456d), routing had made the
+chains of banks 3, 7, 11 and 15 about 20 ps faster than the clock tree's
+estimate, and 271 of its endpoints were more than 15 ps early at SS
+(+35.6 ps at the earliest). The SRAM clock ECO, which retunes the SRAM clock
+pins after routing, now retunes the arbiter chains in the same way, sizing
+each chain's last driver to the mean miss of its pins
+(``flow/fhrx/sram_clock_eco.tcl``, commit 5cb3599).
 
 Per-endpoint table
 ------------------
@@ -158,7 +156,10 @@ level and group, the planned offset, and at SS and at FF the planned arrival
 (reference plus plan), the achieved arrival and the achieved offset. At FF
 the planned arrival adds the SS plan to the FF reference, so the gap there
 shows how far the faster cells pull a group towards its level. The first
-line names the generator and the layout it was made from.
+line names the generator and the layout it was made from. The table in the
+repository is still that of the release layout (commit b8d8925), because
+the current layout does not pass the schedule and the table is copied only
+from a passing run.
 
 ``make skew-schedule`` writes it. For each level and corner, in a session of
 its own, ``checks/skew_table.tcl`` reads the final database, its SPEF, the

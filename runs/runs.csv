@@ -30,3 +30,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-21-signoff-clean (sym branch SLVT; divider repeaters; core_clk mux held; electrical fails on the scan_mode net),fhrx,signoff,0.029,0.000,0.011,,0,10374
 2026-12-22-release (release check of b8d8925; partition layout unchanged),fhrx_port,signoff,0.065,0.000,0.011,,0,4004
 2026-12-22-release (release check of b8d8925; arbiter chain retune and case net slew repair; SIGNOFF PASS),fhrx,signoff,0.022,0.000,0.011,,0,10369
+2026-12-22-rtl-mends (new layout from the mended RTL; SIGNOFF PASS after the crossing list named the marker decode),fhrx_port,signoff,0.101,0.000,0.011,,0,3989
+2026-12-22-rtl-mends (new layout from the mended RTL; own checks miss core_clk insertion and the tracker group),fhrx,signoff,0.044,0.000,0.010,,0,10285

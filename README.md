@@ -20,139 +20,126 @@ The RTL is frozen (doc/plan.rst, RTL freeze), and CI measures coverage.
 ## Release 1.0
 
 Release 1.0 is commit b8d8925, tagged `v1.0`. Its release check,
-runs/2026-12-22-release.rst, ran `make signoff` once on that commit, in a
-fresh clone with an empty build folder on a new machine: it built both
-levels to GDS, ran the sign-off command's whole run on each, our own
-checks and the hand-off views with their timing-model checks, and exited
-with status 0 after 2 h 46 min.
+runs/2026-12-22-release.rst, ran `make signoff` once on that commit in a
+fresh clone and signed off both levels with every one of our own checks
+passing. The hand-off views of that release belong to b8d8925.
 
-- Signed off: the partition `fhrx_port` (SIGNOFF PASS, 26 checks passed)
-  and the top `fhrx` (SIGNOFF PASS, 28 checks passed), in the functional
-  and scan shift modes at SS, TT and FF. The `lock` check is not applicable
-  in a clone outside the project's workspace; `signoff lock` passes in the
-  working checkout, on the same limits files.
-- Passed beside it: every one of our own checks (scan shift through all 36
-  chains, the four-state check, scheduled offsets and the skew schedule,
-  hold-buffer area, SLVT share, utilization, channels, flat timing, the
-  mutant proofs and the cell budget), each rejecting its damaged input, and
-  the timing models of both levels against their netlists and against flat
-  timing, within 5 ps or 5%.
-- Open: the rows of signoff/pending, listed under Status below.
-- For the chip team: the integration notes, doc/integration.rst, and the
-  skew schedule, doc/skew_schedule.rst. The hand-off views (GDS, LEF,
-  Liberty at SS, TT and FF, netlists with and without physical cells, SPEF,
-  SDC of both modes, scan chains and a manifest with checksums and the
-  commit) are built, not committed: `make signoff` writes them into
-  `build/handoff/fhrx_port/` and `build/handoff/fhrx/` (`make handoff`
-  alone once the sign-off runs are in the build folder).
+Since then four RTL faults have been mended (a stray register write at
+power-up, a frame taken from inside another after an rx reset, and the
+late-data events of frames without sections), and both levels have been
+laid out again from the mended RTL and signed off. The Status below is of
+this checkout, not of the release.
 
-Commits after b8d8925 add the release record, these notes and the records
-that the release check wrote (runs/signoff.csv, the skew schedule's endpoint
-table, the top's picture); none of them changes a layout or a check.
+For the chip team: the integration notes, doc/integration.rst, and the skew
+schedule, doc/skew_schedule.rst. The hand-off views (GDS, LEF, Liberty at
+SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both
+modes, scan chains and a manifest with checksums and the commit) are built,
+not committed: `make signoff` writes them into `build/handoff/fhrx_port/`
+and `build/handoff/fhrx/` (`make handoff` alone once the sign-off runs are
+in the build folder).
 
 ## Status
 
 Both levels are laid out to GDS from this checkout, the partition
-`fhrx_port` at 117.72 x 59.13 µm of core (119.88 x 61.29 µm die) and the top
-`fhrx` at 511.06 x 534.33 µm, and both are signed off. Every figure below
-comes from the release check of runs/2026-12-22-release.rst: `make signoff`
-from an empty build folder on commit b8d8925. Figures at SS include 5% OCV
-and the setup uncertainty.
+`fhrx_port` at 117.50 x 59.13 µm of core (119.66 x 61.29 µm die) and the top
+`fhrx` at 510.84 x 534.33 µm, and both are signed off (SIGNOFF PASS, the
+partition with 27 checks passed and the top with 29). Three of our own
+checks miss on this layout: the core_clk insertion through the hierarchy,
+the tracker bitmap group of the skew schedule, and the fast timing model's
+clock to output at `cfg_ack` against flat timing. Every figure below comes
+from runs/2026-12-22-rtl-mends.rst: the layouts built from commit b86eab4's
+RTL, `make signoff` on commit 7d0e45b, and the sign-off runs of both levels
+repeated on commit 10017c9 after the partition's crossing list was
+completed. Figures at SS include 5% OCV and the setup uncertainty.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Partition setup WNS, func, SS / TT / FF | 0 or more | +64.6 / +176.8 / +231.0 ps, TNS 0 | sign-off |
-| Partition hold WNS, func, SS / TT / FF | 0 or more | +32.5 / +18.7 / +11.2 ps, TNS 0 | sign-off |
-| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,831.8 / +11.2 ps | sign-off |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +21.8 / +173.7 / +241.0 ps, TNS 0 | sign-off |
-| Top hold WNS, func, SS / TT / FF | 0 or more | +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
-| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +973.8 / +1,568.0 / +1,826.4 ps, hold +34.4 / +20.0 / +11.0 ps, TNS 0 | sign-off |
-| Data slew, partition / top, SS | at most 200 ps | 163.6 / 162.7 ps | sign-off |
+| Partition setup WNS, func, SS / TT / FF | 0 or more | +101.4 / +193.2 / +241.2 ps, TNS 0 | sign-off |
+| Partition hold WNS, func, SS / TT / FF | 0 or more | +32.7 / +19.8 / +11.3 ps, TNS 0 | sign-off |
+| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,893.1 / +11.3 ps | sign-off |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +43.6 / +178.6 / +244.5 ps, TNS 0 | sign-off |
+| Top hold WNS, func, SS / TT / FF | 0 or more | +25.9 / +17.7 / +9.9 ps, TNS 0 | sign-off |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +557.4 / +1,297.8 / +1,706.2 ps, hold +23.4 / +17.7 / +9.9 ps, TNS 0 | sign-off |
+| Data slew, partition / top, SS | at most 200 ps | 161.0 / 170.3 ps | sign-off |
 | Fanout, partition / top | at most 32 | 28 / 32 at the top's clock root buffer | sign-off |
-| Clock slew, partition / top, TT | at most 60 ps | 41.8 / 53.9 ps | sign-off |
-| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 27.2 ps | sign-off |
-| Flat timing, func, SS / FF | 0 or more | setup +18.4 / +237.6 ps, hold +31.0 / +5.7 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +977.1 / +1,823.9 ps, hold +30.6 / +6.0 ps | `make flat-timing` |
-| core_clk insertion through the hierarchy | at most 595 ps | 577.3 ps | `make flat-timing` |
-| core_clk skew at unscheduled flops | 100 ps | 77.6 ps | `make flat-timing` |
-| cfg_clk insertion | at most 420 ps | 191.6 ps | `make flat-timing` |
-| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 23.8 ps earlier | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 10.2 ps, 162.6 ps | `make flat-timing` |
-| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +46.1 to +49.3 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.1 to -77.2 ps | `make skew-schedule` |
-| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +51.5 to +70.0 ps | `make skew-schedule` |
-| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -54.3 to -38.1 ps | `make skew-schedule` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.49% / 6.39% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.8% / 1.7% | `make area-fhrx_port`, `area-fhrx` |
-| Partition utilization | 58% | 57.9% | `make area-fhrx_port` |
+| Clock slew, partition / top, TT | at most 60 ps | 40.4 / 39.8 ps | sign-off |
+| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 26.0 ps | sign-off |
+| Flat timing, func, SS / FF | 0 or more | setup +26.0 / +231.0 ps, hold +26.0 / +9.9 ps | `make flat-timing` |
+| Flat timing, shift, SS / FF | 0 or more | setup +547.3 / +1,694.5 ps, hold +23.9 / +9.9 ps | `make flat-timing` |
+| core_clk insertion through the hierarchy | at most 595 ps | **622.9 ps (open)** | `make flat-timing` |
+| core_clk skew at unscheduled flops | 100 ps | 75.5 ps | `make flat-timing` |
+| cfg_clk insertion | at most 420 ps | 201.0 ps | `make flat-timing` |
+| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 27.4 ps earlier | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 8.8 ps, 158.4 ps | `make flat-timing` |
+| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +47.8 to +48.7 ps | `make offsets-fhrx_port` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -84.3 to -72.6 ps | `make skew-schedule` |
+| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +54.6 to +70.5 ps | `make skew-schedule` |
+| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | **-55.8 to -36.0 ps, 17 of 2,816 endpoints up to 0.8 ps early (open)** | `make skew-schedule` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.43% / 5.74% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.5% / 1.3% | `make area-fhrx_port`, `area-fhrx` |
+| Partition utilization | 58% | 57.8% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
-| Die area, partition / top | at most 7,350 / 273,100 µm² | 7,347.4 / 273,072.6 µm² | sign-off, goals |
-| Static IR drop, partition / top | 0.5% / 1.5% | 0.091% / 1.06% VDD, 0.92% VSS | sign-off |
-| Power on the workload, TT | | 5.87 mW a partition; 144.46 mW for the block | sign-off |
+| Die area, partition / top | at most 7,350 / 273,100 µm² | 7,334.2 / 272,957.1 µm² | sign-off, goals |
+| Static IR drop, partition / top | 0.5% / 1.5% | 0.081% / 0.55% VDD, 0.58% VSS | sign-off |
+| Power on the workload, TT | | 5.84 mW a partition; 144.40 mW for the block | sign-off |
 | DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off |
-| Placed cells, both levels | about 202,000 (estimate) | 274,868 (8 x 24,964 + 75,156), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
-| Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,340 (19,007 without buffers and ties) | sign-off, size |
-| Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 45,455 without buffers and ties (46,044 in all), over twice the estimate | sign-off, size |
+| Placed cells, both levels | about 202,000 (estimate) | 272,944 (8 x 24,826 + 74,336), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
+| Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,291 (19,021 without buffers and ties) | sign-off, size |
+| Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 46,282 without buffers and ties (46,771 in all), over twice the estimate | sign-off, size |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
 | REs lost at ingest (workload run) | 0 | 0 | bench, `+test=workload` |
 | Drain request to first RE | at most 7 cycles | 7 | bench, every run |
 | Partition output to bank write | at most 5 cycles | 4 by design; its assertion held in every bench run | assertion in grid_xbar |
 | Bench runs | every run passes | 11 of 11 | sign-off, bench |
 | Gate-level runs, partition / top | every run passes | 22 of 22 / 22 of 22 | sign-off, gatesim |
-| Mutants caught, all and control | 85% and 70% | partition 86.7% and 70.0%; top 29/30 and 16/20 | sign-off, mutants |
-| Surviving mutants 94 and 104 | caught or shown equivalent | proved equivalent at their modules' outputs | `make mutant-proof` |
-| Line and branch coverage | 90% | partition 98.3% and 96.1%; top 98.8% and 97.1% | sign-off, coverage |
+| Mutants caught, all and control | 85% and 70% | partition 86.7% and 85.0%; top 29/30 and 16/20 | sign-off, mutants |
+| Surviving mutants 95 and 105 | caught or shown equivalent | proved equivalent at their modules' outputs | `make mutant-proof` |
+| Line and branch coverage | 90% | partition 98.3% and 96.4%; top 98.9% and 97.3% | sign-off, coverage |
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
-| No control output unknown after reset | none | 0 of 15 over 4,000 cycles | `make four-state` |
-| Hand-off timing models against their netlists | within 5 ps or 5% | worst 4.1 ps (partition), 0.9 ps (top) | `make handoff-models` |
-| Hand-off timing models against flat timing | within 5 ps or 5% | worst 7.2 ps of a 14.9 ps bound (partition, 108 figures), 0.9 ps (top, 48 figures) | `make handoff-models-flat` |
+| Four-state check after reset | nothing unknown, every partition register at its reset value | 0 of 15 control outputs over 4,000 cycles; 336 partition register reads at 0 from a power-up state with a captured write | `make four-state` |
+| Hand-off timing models against their netlists | within 5 ps or 5% | within it at every figure | `make handoff-models` |
+| Hand-off timing models against flat timing | within 5 ps or 5% | **fast clock to output at cfg_ack of u_port0 10.8 ps late against its bound of 8.8 ps (open)**; every other figure within | `make handoff-models-flat` |
 
-Rows marked sign-off come from the whole runs of the release check; rows
-with a `make` target from our own checks in the same `make signoff`, on
-the same layouts. The flat shift setup at FF is the worst clock group,
-scan_rx_clk7; scan_clk's own is +1,893.7 ps.
+Rows marked sign-off come from the repeated whole runs of both levels;
+rows with a `make` target from our own checks in `make signoff` on the same
+layouts. The flat shift setup at SS is scan_clk's own group.
 
-The clean run before it (runs/2026-12-21-signoff-clean.rst, commit
-86a456d) failed the top on the slew of the net that carries `scan_mode` to
-the core_clk test clock mux (208.8 ps against 200 ps), and its bank arbiter
-group missed its plan (+35.6 ps at the earliest against +45). Commit
-5cb3599 fixed both in the top's route stage: the nets that carry
-`scan_mode` and `scan_en`, which case analysis holds in every mode, are
-repaired for slew with the case lifted (218.4 ps to 164.3 ps), and the
-SRAM clock ECO now retunes the bank arbiter chains as well. The same commit
-is the only layout change since that run; the partition's layout is the
-same bit for bit.
+Open, each in signoff/pending with its figure and cause:
 
-Open, each in signoff/pending with its figure and cause: the total
-placed cell count, 274,868 against the estimate of about 202,000, whose
-breakdown by unit and by the cells the layout adds stands in the plan
-(Cell count), which corrects the planned size to about 275,000; and three
-mutants that survive the bench. Two of them, 10 and 103, need a FIFO entry
-read a full rx_clk cycle after its write or a full FIFO, and one, 108 (the
-flow stage's byte count during a stall, rtl/port_flow.sv line 341), needs
-the port's output held for about 25 cycles. No run within the specification
-reached either, a stress run with all eight ports in step and two drains at
-once included, and a proof of 10 and 103 at the FIFO's outputs stayed
-undecided after 600 s. These three are argued, not proved. The other two
-survivors, the parser's slot reload (94) and the drain's stream reload
-(104), are proved equivalent by `make mutant-proof` at their modules'
-outputs. For 94, rec_slot is compared only while rec_valid is asserted,
-because the flow stage uses the slot only in a valid header record, as read
-from rtl/port_flow.sv.
+- The core_clk insertion through the hierarchy, 622.9 ps against 595 ps.
+  The partition's tree came out two levels deeper than the release's from
+  the same settings, its timing view's insertion rose by about 29 ps, and
+  the top's tree, which aligns each partition's latest register with its
+  own, came about 30 ps later with it.
+- The tracker bitmap group, whose earliest 17 endpoints fall up to 0.8 ps
+  outside its 15 ps on the new top tree.
+- The fast timing model's clock to output at `cfg_ack` of `u_port0`, 10.8 ps
+  over flat timing against a bound of 8.8 ps.
+- The total placed cell count, 272,944 against the estimate of about
+  202,000, whose breakdown by unit and by the cells the layout adds stands
+  in the plan (Cell count), which corrects the planned size to about
+  275,000.
+- Three mutants that survive the bench. Two of them, 10 and 110, need a FIFO
+  entry read a full rx_clk cycle after its write or a full FIFO, and one,
+  109 (the flow stage's byte count during a stall, rtl/port_flow.sv line
+  341), needs the port's output held for about 25 cycles. No run within the
+  specification reached either, and a proof of the first two at the FIFO's
+  outputs stayed undecided after 600 s. These three are argued, not proved.
+  The other two survivors, the parser's slot reload (95) and the drain's
+  stream reload (105), are proved equivalent by `make mutant-proof` at
+  their modules' outputs. For 95, rec_slot is compared only while
+  rec_valid is asserted, because the flow stage uses the slot only in a
+  valid header record, as read from rtl/port_flow.sv.
+
+The first three have not been attempted yet; no setting was changed for
+them.
 
 Near their bars, with margin less than 10%: the top's clock tree root
 buffer at a fanout of 32 (the top's placement and tree keep sign-off's own
-limit of 32, while the flow's repair of logic works to 28), the divider's
-clock slew at 53.9 ps of 60 at TT, the tracker bitmap group 0.7 ps inside
-its 15 ps, the partition's control mutants at 70.0% of 70%, the top's die
-area, and the fast partition model's clock to output at `cfg_ack` of
-`u_port0`, 7.0 ps over flat against its bound of 7.7 ps. Hold at FF is
-about 11 ps, the flow's 10 ps margin; in flat timing it is 5.7 ps. The
-partition's utilization is 57.9% of its specified 58%.
-
-The balance of cfg_clk and core_clk meets the plan: cfg_clk reaches the
-top's registers 23.8 ps before core_clk in flat timing (19.7 ps in the
-run's mean arrivals, 519.7 against 539.5 ps).
+limit of 32, while the flow's repair of logic works to 28), the partition's
+utilization at 57.8% of its specified 58%, the top's die area, and hold at
+FF, about 10 ps at both levels (the flow's 10 ps margin; 9.9 ps in flat
+timing).
 
 ## Building
 
