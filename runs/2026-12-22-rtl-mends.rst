@@ -196,7 +196,7 @@ tracker bitmap group sits 45.8 ps ahead of the top's reference on average, and
 its earliest endpoints now fall up to 0.8 ps outside the tolerance. The fast
 timing model's clock to output at ``cfg_ack`` was already the closest
 figure to its bound in the release (7.0 ps of 7.7 ps); the paths that moved
-it further are not yet read. None of the three has been attempted yet.
+it further are not yet read. None of the three was attempted in this run.
 
 Not checked or not done
 -----------------------

@@ -131,8 +131,10 @@ Open, each in signoff/pending with its figure and cause:
   rec_valid is asserted, because the flow stage uses the slot only in a
   valid header record, as read from rtl/port_flow.sv.
 
-The first three have not been attempted yet; no setting was changed for
-them.
+A first trial against the insertion, at the layout level only, is in
+runs/2026-12-23-insertion-trial.rst: it brings the insertion under the limit
+on the layout's parasitics but misses setup, and it is not in the flow. The
+other two have not been attempted; no setting was changed for them.
 
 Near their bars, with margin less than 10%: the top's clock tree root
 buffer at a fanout of 32 (the top's placement and tree keep sign-off's own
