@@ -52,7 +52,8 @@ ended with status 1 after 146 minutes:
 
 After commit 34302a1 listed the three registers, the partition's whole run
 was repeated (SIGNOFF PASS, 27 checks passed), and the top's whole run was
-repeated into its own folder on the same layout (result below). Our own
+repeated into its own folder on the same layout: SIGNOFF PASS, 29 checks
+passed, with every figure equal to the first run's. Our own
 checks and the hand-off ran on the first runs' extracted parasitics, which
 the repeated runs extract again from the same layouts.
 
@@ -202,5 +203,5 @@ Not checked or not done
 -----------------------
 
 - The three misses above stand open in signoff/pending.
-- The top's repeated whole run is recorded in README once it has ended; the
-  first run's figures above are those of the same layout.
+- Our own checks and the hand-off were not run again after the repeated
+  sign-off runs; they read the first runs' parasitics of the same layouts.
