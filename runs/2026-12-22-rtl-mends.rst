@@ -205,3 +205,35 @@ Not checked or not done
 - The three misses above stand open in signoff/pending.
 - Our own checks and the hand-off were not run again after the repeated
   sign-off runs; they read the first runs' parasitics of the same layouts.
+
+Report excerpts
+---------------
+
+The repeated whole runs of the sign-off command::
+
+    PASS  crossings    9 of 9 items passed, 68 s
+    PASS  slack        36 of 36 items passed, 94 s
+    SIGNOFF PASS fhrx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        42 of 42 items passed, 4949 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS fhrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first runs' failures, before the crossing list was completed::
+
+    FAIL  crossings    8 of 9 items passed, 54 s
+            fail unlisted/func: 512 crossings with no [[crossing]] entry: u_cdc.g_entry[9].entry_q[67] (rx_clk) to u_cdc.skid_tail_q (core_clk)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fhrx_port: build/signoff/fhrx_port/report.json says FAIL
+
+Our own checks that miss (``make flat-timing``, ``make skew-schedule``,
+``make handoff-models-flat``)::
+
+    FAIL: core_clk insertion 622.9 ps, over the limit of 595 ps
+    core_clk skew 75.5 ps, limit 100 ps
+    cfg_clk insertion 201.0 ps, limit 420 ps
+    FAIL: tracker_bitmap: 17 of 2816 endpoints over 120 ps or more than 15 ps from the plan of -40 ps at SS
+    fast    u_port0 clock_to_out_max core_clk   cfg_ack              175.7     186.5    +10.8  FAIL
+    fast    u_port0 clock_to_out_min core_clk   cfg_ack              150.9     159.9     +9.0  FAIL
+
+The routed pictures of both levels are runs/fhrx_route.png and
+runs/fhrx_port_route.png.
