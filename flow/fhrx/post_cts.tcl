@@ -29,6 +29,22 @@ while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
   set old_net $next_net
 }
 
+# Divider branch buffer
+# The divider and the cfg_clk mux stand about 130 um from the core_clk mux,
+# and the mux drove their wire itself, beside the root of the core_clk
+# tree. In the layout of runs/2026-12-22-rtl-mends.rst its output carried
+# 18.4 fF with 105.7 ps of slew at SS: the mux took 65.3 ps and the root
+# buffer 51.6 ps, and every core_clk register came that much later. A
+# buffer beside the mux now takes both pins, so that the mux drives only
+# the root and this buffer, and the long wire hangs behind the buffer.
+set mux_location [$core_mux getLocation]
+set dbu [$block getDbUnitsPerMicron]
+set divider_branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+  -load_pins [list [sta::db_to_sta_pin $::divider_clock] [sta::db_to_sta_pin $test_input]] \
+  -location [list [expr {double([lindex $mux_location 0]) / $dbu}] [expr {double([lindex $mux_location 1]) / $dbu}]] \
+  -buffer_name divider_branch_ -net_name divider_branch_net_]
+puts "post_cts: divider branch buffer [get_full_name $divider_branch] beside the core_clk mux"
+
 # Select inverters of the test clock muxes
 # The tree builder moves a mux that roots a tree, but not the inverter that
 # drives the mux's select input. In the top's first whole sign-off run the
@@ -87,8 +103,8 @@ while {$repeater ne "NULL" && [string match BUF* [[$repeater getMaster] getName]
 }
 
 # core_clk test clock mux
-# The mux drives the root of the core_clk tree, the divider's repeaters and
-# the SRAM clock chains that the schedule may hang there. The fourth whole
+# The mux drives the root of the core_clk tree, the divider branch buffer
+# and the SRAM clock chains that the schedule may hang there. The fourth whole
 # run's layout had the SLVT AO22x2 there, at 43 ps at SS. A later layout
 # kept the LVT cell, which took 56 ps with 96 ps of slew at its output, so
 # the mux takes the SLVT cell here.
