@@ -1,5 +1,5 @@
-# SRAM clock pins and bank arbiter chains retuned on the routed top, before
-# the repair on extracted wires
+# SRAM clock pins, bank arbiter and tracker bitmap chains retuned on the
+# routed top, before the repair on extracted wires
 #
 # The skew schedule is built after the clock tree on placement estimates,
 # within 8 ps of each plan at SS. Routing then moves the tree and the chains
@@ -9,17 +9,21 @@
 # them more than 15 ps early. In the clean sign-off run of commit 86a456d the
 # bank arbiter group, whose chains were not retuned, lay at +35.6 to +70.0 ps
 # against +60 ps: the pin registers of banks 3, 7, 11 and 15 came about
-# 20 ps earlier than at the tree. Each group is retuned in turn. A chain's
-# last driver, beside its pins, is tuned to the mean miss of the pins that it
-# clocks: one that misses its plan by more than the tolerance gets a pad
-# ahead of it, or its pad is changed or taken out, and the touched nets are
-# routed again in an incremental session. The pins are measured again on new
-# extraction after each round. Needs the procs of skew_schedule.tcl.
+# 20 ps earlier than at the tree. In the layout of
+# runs/2026-12-22-rtl-mends.rst the tracker bitmap group, not retuned
+# either, lay at -55.8 to -36.0 ps against -40 ps, 17 of its 2,816
+# endpoints up to 0.8 ps beyond the 15 ps. Each group is retuned in turn.
+# A chain's last driver, beside its pins, is tuned to the mean miss of the
+# pins that it clocks: one that misses its plan by more than the tolerance
+# gets a pad ahead of it, or its pad is changed or taken out, and the
+# touched nets are routed again in an incremental session. The pins are
+# measured again on new extraction after each round. Needs the procs of
+# skew_schedule.tcl.
 
 set ::sram_eco_tolerance 5.0
 set ::sram_eco_rounds 3
 set ::sram_eco_least_pad 8.0
-set ::sram_eco_groups {sram_clock bank_arbiter}
+set ::sram_eco_groups {sram_clock bank_arbiter tracker_bitmap}
 
 proc sram_eco_master {cell} {
   set master [[ord::get_db] findMaster [skew_lib_cell $cell]]
