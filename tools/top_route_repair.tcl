@@ -1,10 +1,11 @@
 # Repair on extracted wires after detailed routing at the top, run by the
-# flow scripts as their POST_DETAIL_ROUTE_TCL hook: the SRAM clock pins and
-# the bank arbiter chains retuned on the routed database, then the
-# partition's repair, with a hold reserve at the ports, the port buffers that
-# repair took out, and last the slew of the nets behind scan_mode and scan_en
+# flow scripts as their POST_DETAIL_ROUTE_TCL hook: the SRAM clock pins, the
+# bank arbiter and the tracker bitmap chains retuned on the routed database,
+# then the partition's repair, with a hold reserve at the ports, the port
+# buffers that repair took out, and last the slew of the nets behind
+# scan_mode and scan_en
 
-# Scheduled clock ECO: SRAM clock pins and bank arbiter chains
+# Scheduled clock ECO: SRAM clock pins, bank arbiter and tracker bitmap chains
 set_propagated_clock [all_clocks]
 source flow/common/skew_schedule.tcl
 source flow/fhrx/sram_clock_eco.tcl
