@@ -65,6 +65,52 @@ foreach mux [$block getInsts] {
   $inverter setPlacementStatus PLACED
 }
 
+# cfg_clk tree, built again
+# The tree builder builds the cfg_clk tree while the divider is out of the
+# core_clk tree, so it times cfg_clk without the latency up to the cfg_clk
+# mux. In the first layout with the divider branch buffer it gave that tree
+# nine levels and 318 ps at SS (estimates), its first branch running 125 um
+# east and back, against five and 215 ps in the release layout: the cfg_clk
+# registers came 98 ps after the top's core_clk registers in flat timing,
+# against the plan's 50 ps. With the divider connected, the tree is taken
+# out and built again on the mux's output net alone, with the same options;
+# the core_clk tree is left as it is.
+proc cfg_tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      lappend found $inst {*}[cfg_tree_buffers $out]
+    }
+  }
+  return $found
+}
+set cfg_root [[[$block findInst u_clocks.u_cfg_clock_mux.u_mux] findITerm Y] getNet]
+set cfg_buffers [cfg_tree_buffers $cfg_root]
+if {![llength $cfg_buffers]} {
+  error "post_cts: no tree buffers behind the cfg_clk mux"
+}
+foreach inst $cfg_buffers {
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $cfg_root
+    }
+  }
+  if {[llength [$out getBTerms]]} {
+    error "post_cts: cfg_clk tree net [$out getName] reaches a port"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+puts "post_cts: cfg_clk tree of [llength $cfg_buffers] buffers taken out"
+clock_tree_synthesis -clk_nets [$cfg_root getName] {*}$::env(CTS_ARGS)
+
 # The divider and the cfg_clk mux stand near the cfg_clk registers, far
 # from the root, so the new wires get repeaters.
 repair_clock_nets
