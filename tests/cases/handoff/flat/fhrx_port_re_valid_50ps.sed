@@ -1,7 +1,8 @@
-# Every clock-to-output delay of re_valid between 200 and 299 ps is 50 ps longer than the partition's
+# Every clock-to-output delay of re_valid between 200 and 699 ps is 50 ps longer than the partition's
 /pin("re_valid")/,/^    }$/{
   /cell_rise\|cell_fall/,/}/{
-    s/\([",]\)2\([0-9][0-9]\.\)/\1#2\2/g
+    s/\([",]\)\([2-6][0-9][0-9][.,"]\)/\1#\2/g
+    s/\([",]\)\([2-6][0-9][0-9][.,"]\)/\1#\2/g
     s/#20/25/g
     s/#21/26/g
     s/#22/27/g
@@ -12,5 +13,45 @@
     s/#27/32/g
     s/#28/33/g
     s/#29/34/g
+    s/#30/35/g
+    s/#31/36/g
+    s/#32/37/g
+    s/#33/38/g
+    s/#34/39/g
+    s/#35/40/g
+    s/#36/41/g
+    s/#37/42/g
+    s/#38/43/g
+    s/#39/44/g
+    s/#40/45/g
+    s/#41/46/g
+    s/#42/47/g
+    s/#43/48/g
+    s/#44/49/g
+    s/#45/50/g
+    s/#46/51/g
+    s/#47/52/g
+    s/#48/53/g
+    s/#49/54/g
+    s/#50/55/g
+    s/#51/56/g
+    s/#52/57/g
+    s/#53/58/g
+    s/#54/59/g
+    s/#55/60/g
+    s/#56/61/g
+    s/#57/62/g
+    s/#58/63/g
+    s/#59/64/g
+    s/#60/65/g
+    s/#61/66/g
+    s/#62/67/g
+    s/#63/68/g
+    s/#64/69/g
+    s/#65/70/g
+    s/#66/71/g
+    s/#67/72/g
+    s/#68/73/g
+    s/#69/74/g
   }
 }
