@@ -32,3 +32,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-release (release check of b8d8925; arbiter chain retune and case net slew repair; SIGNOFF PASS),fhrx,signoff,0.022,0.000,0.011,,0,10369
 2026-12-22-rtl-mends (new layout from the mended RTL; SIGNOFF PASS after the crossing list named the marker decode),fhrx_port,signoff,0.101,0.000,0.011,,0,3989
 2026-12-22-rtl-mends (new layout from the mended RTL; own checks miss core_clk insertion and the tracker group),fhrx,signoff,0.044,0.000,0.010,,0,10285
+2026-12-23-clock-closure (output buffers beside their pins; tree unchanged; SIGNOFF PASS),fhrx_port,signoff,0.118,0.000,0.012,,0,3986
+2026-12-23-clock-closure (divider branch buffer; cfg_clk tree rebuilt; SIGNOFF PASS; every own check passes),fhrx,signoff,0.020,0.000,0.010,,0,10404
