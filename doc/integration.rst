@@ -10,9 +10,10 @@ sixteen ``fakeram7_2048x39`` banks. The chip sees only the top's pins, but
 the partition's views ship with it, because the top's netlist and timing
 views refer to it.
 
-These notes are for the layouts of runs/2026-12-22-rtl-mends.rst, built
-from the RTL of commit b86eab4, which mends four faults of release 1.0
-(commit b8d8925). Each figure below names the run record under ``runs/`` or
+These notes are for the layouts of runs/2026-12-23-clock-closure.rst,
+built from the RTL of commit b86eab4, which mends four faults of release
+1.0 (commit b8d8925), with the flow of commit 57ec0cd for the partition and
+of commit bdb25c9 for the top. Each figure below names the run record under ``runs/`` or
 the command that made it. Unless a row says otherwise, figures come from
 that record: the sign-off runs of both levels and our own checks in
 ``make signoff``, from a build folder that started empty.
@@ -29,12 +30,12 @@ Block and placement
      - Source
    * - ``fhrx``
      - 510.840 x 534.330
-     - 8 partitions, 16 banks, 74,336 placed cells, 46.18% utilization
-     - runs/2026-12-22-rtl-mends.rst
+     - 8 partitions, 16 banks, 75,245 placed cells, 46.22% utilization
+     - runs/2026-12-23-clock-closure.rst
    * - ``fhrx_port``
      - 119.664 x 61.290 (core 117.50 x 59.13)
-     - 24,826 placed cells without taps, 57.8% utilization
-     - runs/2026-12-22-rtl-mends.rst
+     - 24,823 placed cells without taps, 57.7% utilization
+     - runs/2026-12-23-clock-closure.rst
 
 Inside the top, the partitions stand in one column on the west side, all in
 orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
@@ -107,21 +108,23 @@ Clocks
 count from the mean arrival of ``core_clk`` at the block's own port
 registers, so the chip's tree must feed the block's ``core_clk`` pin early by
 the block's insertion delay, as it would a large group of its own flops.
-The plan allows 595 ps from the pin to the flops of both levels, which
-these layouts miss (an open item, below). Flat timing of both levels
-(``make flat-timing``, with the netlists and parasitics of the whole
-sign-off runs) gave at SS:
+The plan allows 595 ps from the pin to the flops of both levels. Flat
+timing of both levels (``make flat-timing``, with the netlists and
+parasitics of the whole sign-off runs) gave at SS:
 
 ::
 
-    FAIL: core_clk insertion 622.9 ps, over the limit of 595 ps
-    core_clk skew 75.5 ps, limit 100 ps
-    cfg_clk insertion 201.0 ps, limit 420 ps
-    rx_clk0 insertion in u_port0 157.8 ps, limit 350 ps
+    core_clk insertion 579.0 ps, limit 595 ps
+    core_clk skew 88.5 ps, limit 100 ps
+    cfg_clk insertion 211.2 ps, limit 420 ps
+    rx_clk0 insertion in u_port0 158.0 ps, limit 350 ps
+
+The ``cfg_clk`` registers arrive 1.8 ps after the mean of the top's
+``core_clk`` registers (the plan asks for 50 ps at most).
 
 The top's Liberty views carry the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
-``final/fhrx_slow.lib`` they span 229 to 280 ps and 656 to 746 ps for
+``final/fhrx_slow.lib`` they span 214 to 249 ps and 610 to 646 ps for
 ``core_clk`` over its slew table. The port budgets count from
 the mean arrival, not from either bound. The four scheduled groups of
 registers, offset from the rest by up to 80 ps on purpose, do not change
@@ -253,19 +256,19 @@ feeds each rail at those pins.
    * - Static IR drop, partition
      - 0.5%
      - 0.081%
-     - runs/2026-12-22-rtl-mends.rst
+     - runs/2026-12-23-clock-closure.rst
    * - Static IR drop, top
      - 1.5%
-     - 0.55% on ``VDD``, 0.58% on ``VSS``
-     - runs/2026-12-22-rtl-mends.rst
+     - 0.61% on ``VDD``, 0.57% on ``VSS``
+     - runs/2026-12-23-clock-closure.rst
    * - Power of one partition, workload run at TT
      -
      - 5.84 mW
-     - runs/2026-12-22-rtl-mends.rst
+     - runs/2026-12-23-clock-closure.rst
    * - Power of the block, workload run at TT
      -
-     - 144.40 mW, the partitions counted with their own run's power
-     - runs/2026-12-22-rtl-mends.rst
+     - 144.34 mW, the partitions counted with their own run's power
+     - runs/2026-12-23-clock-closure.rst
 
 The workload is the activity of the bench's sustained run
 (``+test=workload``).
@@ -385,10 +388,10 @@ definition and a manifest.
      - Sign-off
    * - ``fhrx_port``
      - RTL of commit b86eab4
-     - SIGNOFF PASS, 27 checks passed (runs/2026-12-22-rtl-mends.rst)
+     - SIGNOFF PASS, 27 checks passed (runs/2026-12-23-clock-closure.rst)
    * - ``fhrx``
      - RTL of commit b86eab4
-     - SIGNOFF PASS, 29 checks passed (runs/2026-12-22-rtl-mends.rst)
+     - SIGNOFF PASS, 29 checks passed (runs/2026-12-23-clock-closure.rst)
 
 Worst slacks of both levels are in the README's status table.
 
@@ -444,16 +447,16 @@ Results on these layouts, with differences as model less reference (ps):
    * - ``fhrx_port``
      - its netlist
      - 54 (3 corners x 18)
-     - within 0.3
+     - within 0.2
      - pass
    * - ``fhrx_port``
      - ``u_port0`` and ``u_port7`` flat in the top
      - 108 (3 corners x 2 instances x 18)
-     - clock to output +0.4 to +11.1, the model always later; setup and
-       hold within 1.9. The fast model's clock to output at ``cfg_ack`` of
-       ``u_port0`` is +10.8 (latest) and +9.0 (earliest) against bounds of
-       8.8 and 7.5
-     - fail at those two figures (open)
+     - clock to output +0.4 to +6.5, the model always later; setup and
+       hold within 1.7. The closest to its bound is the fast model's
+       latest clock to output at ``cfg_ack`` of ``u_port0``, +6.4 against
+       9.3
+     - pass
    * - ``fhrx``
      - its netlist, partitions as their models
      - 48 (3 corners x 16)
@@ -462,19 +465,22 @@ Results on these layouts, with differences as model less reference (ps):
    * - ``fhrx``
      - the top flat, partitions as netlists
      - 48
-     - within 0.7
+     - within 0.9
      - pass
 
 The partition model's clock-to-output figures are later than flat timing
-at every corner. Flat timing sees the resistance of the top's wire on each
+at every corner. Flat timing sees the resistance of the wire on each
 output, where the model takes it as a lumped load. A top that times its
 paths from the partition's outputs through the model is therefore up to
-11.1 ps pessimistic for setup and up to 9.1 ps optimistic for hold (the
-earliest clock to output at ``cfg_ack`` of ``u_port0``). Flat timing of the
+6.5 ps pessimistic for setup and up to 5.2 ps optimistic for hold (the
+earliest clock to output at ``cfg_ack`` of ``u_port0``). On the previous
+layout the output buffer of ``cfg_ack`` stood 29 µm inside its pin, and
+those figures were 11.1 and 9.1 ps; the partition's flow now puts every
+output buffer beside its pin. Flat timing of the
 whole block (``make flat-timing``) times those paths without models. The top's input setup figures are negative at
 ``sym_valid``, ``drain_req_valid`` and ``drain_req_tag[0]`` because they
 are counted from the clock edge at the pin, which reaches the registers
-about 580 ps later; they are not misses. The reports are
+about 540 ps later; they are not misses. The reports are
 ``build/handoff/<level>/model_check.txt`` and ``flat_model_check.txt``.
 
 On the layouts of the clean run (commit 86a456d), views written from the
@@ -501,18 +507,8 @@ Open items in signoff/pending:
 
    * - Item
      - State
-   * - ``core_clk`` insertion through the hierarchy
-     - 622.9 ps against at most 595 ps in flat timing at SS. The chip sees
-       it in the top's ``max_clock_tree_path`` arcs.
-   * - Tracker bitmap group of the skew schedule
-     - 17 of 2,816 endpoints up to 2.8 ps earlier than the group's
-       tolerance; internal to the block.
-   * - Fast timing model of ``fhrx_port`` at ``cfg_ack``
-     - Clock to output 10.8 ps later than flat timing against a bound of
-       8.8 ps; the top's own sign-off times that path through the model,
-       and flat timing of the block times it without.
    * - Total placed cells
-     - 272,944 without taps against about 202,000 estimated; the plan's
+     - 273,829 without taps against about 202,000 estimated; the plan's
        Cell count corrects the planned size to about 275,000.
    * - Mutant 109 (the flow stage's byte count during a stall)
      - Argued unreachable at 1.0 GHz, not proved.

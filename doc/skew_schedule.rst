@@ -89,7 +89,8 @@ Planned against achieved
 ------------------------
 
 Figures from ``make skew-schedule`` on the routed layouts of
-runs/2026-12-22-rtl-mends.rst, built from the RTL of commit b86eab4.
+runs/2026-12-23-clock-closure.rst, built from the RTL of commit b86eab4
+with the flow of commit bdb25c9.
 Offsets are in ps.
 
 .. list-table::
@@ -104,27 +105,27 @@ Offsets are in ps.
    * - ``sequence_loop``
      - 18
      - +50
-     - +47.8 / +48.2 / +48.7
-     - +25.3 / +26.2 / +26.8
-     - -2.2
+     - +47.9 / +48.3 / +48.7
+     - +25.4 / +26.3 / +26.9
+     - -2.1
    * - ``sram_clock``
      - 16
      - -80
-     - -84.3 / -77.9 / -72.6
-     - -50.1 / -42.6 / -33.4
-     - +7.4
+     - -89.7 / -80.7 / -72.8
+     - -54.8 / -45.5 / -36.5
+     - -9.7
    * - ``bank_arbiter``
      - 1,216
      - +60
-     - +54.6 / +64.0 / +70.5
-     - +27.0 / +32.9 / +37.6
-     - +10.5
+     - +55.5 / +63.6 / +69.9
+     - +36.9 / +41.8 / +46.9
+     - +9.9
    * - ``tracker_bitmap``
      - 2,816
      - -40
-     - -55.8 / -45.8 / -36.0
-     - -33.3 / -25.9 / -16.8
-     - -15.8
+     - -51.7 / -45.2 / -39.5
+     - -37.5 / -32.3 / -27.1
+     - -11.7
    * - limit
      -
      -
@@ -132,14 +133,19 @@ Offsets are in ps.
      - at most 120 ps
      - at most 15
 
-The references were 168.7 ps at SS and 100.0 ps at FF in the partition
-(3,437 registers), and 574.6 ps at SS and 333.0 ps at FF at the top (9,871
+The references were 169.0 ps at SS and 100.1 ps at FF in the partition
+(3,437 registers), and 535.9 ps at SS and 326.7 ps at FF at the top (9,871
 registers).
 
-The tracker bitmap group misses its bound: 17 of its 2,816 endpoints, in
-row 7 of slot 0, are up to 15.8 ps ahead of the plan at SS, 0.8 ps beyond
-the 15 ps allowed. It stands open in signoff/pending. Every other group lies
-within its bounds. The bank arbiter group needed a fix after routing. On
+Every group lies within its bounds. The tracker bitmap group came within
+0.7 ps of its tolerance in the release layout and up to 0.8 ps outside it
+on the layout of runs/2026-12-22-rtl-mends.rst. It lies 3.3 ps inside on
+this layout, whose top tree is new. Its chains are now retuned on the
+routed top like the SRAM clock and bank arbiter chains (commit a7a6d1d);
+on this layout no chain driver's mean miss exceeded the retune's 5 ps
+tolerance, so the retune made no edit.
+
+The bank arbiter group needed a fix after routing. On
 the layout of the clean sign-off run (commit 86a456d), routing had made the
 chains of banks 3, 7, 11 and 15 about 20 ps faster than the clock tree's
 estimate, and 271 of its endpoints were more than 15 ps early at SS
@@ -157,9 +163,8 @@ level and group, the planned offset, and at SS and at FF the planned arrival
 the planned arrival adds the SS plan to the FF reference, so the gap there
 shows how far the faster cells pull a group towards its level. The first
 line names the generator and the layout it was made from. The table in the
-repository is still that of the release layout (commit b8d8925), because
-the current layout does not pass the schedule and the table is copied only
-from a passing run.
+repository is that of this layout (commit bdb25c9); the table is copied
+only from a passing run.
 
 ``make skew-schedule`` writes it. For each level and corner, in a session of
 its own, ``checks/skew_table.tcl`` reads the final database, its SPEF, the

@@ -27,7 +27,8 @@ passing. The hand-off views of that release belong to b8d8925.
 Since then four RTL faults have been mended (a stray register write at
 power-up, a frame taken from inside another after an rx reset, and the
 late-data events of frames without sections), and both levels have been
-laid out again from the mended RTL and signed off. The Status below is of
+laid out again from the mended RTL, with changes to the flow's clock trees
+and output buffers, and signed off. The Status below is of
 this checkout, not of the release.
 
 For the chip team: the integration notes, doc/integration.rst, and the skew
@@ -43,47 +44,48 @@ in the build folder).
 Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.50 x 59.13 µm of core (119.66 x 61.29 µm die) and the top
 `fhrx` at 510.84 x 534.33 µm, and both are signed off (SIGNOFF PASS, the
-partition with 27 checks passed and the top with 29). Three of our own
-checks miss on this layout: the core_clk insertion through the hierarchy,
-the tracker bitmap group of the skew schedule, and the fast timing model's
-clock to output at `cfg_ack` against flat timing. Every figure below comes
-from runs/2026-12-22-rtl-mends.rst: the layouts built from commit b86eab4's
-RTL, `make signoff` on commit 7d0e45b, and the sign-off runs of both levels
-repeated on commit 10017c9 after the partition's crossing list was
-completed. Figures at SS include 5% OCV and the setup uncertainty.
+partition with 27 checks passed and the top with 29). Every one of our own
+checks passes on this layout; the open items below are argued or
+estimate rows, not failed checks. Every figure below comes from
+runs/2026-12-23-clock-closure.rst: the RTL of commit b86eab4, the
+partition laid out on commit 57ec0cd and the top on commit bdb25c9, the
+sign-off runs of both levels on those layouts, and our own checks and
+the hand-off, run target by target in `make signoff`'s order with the
+check files of commit 868d74a. Figures at SS include 5% OCV and the
+setup uncertainty.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Partition setup WNS, func, SS / TT / FF | 0 or more | +101.4 / +193.2 / +241.2 ps, TNS 0 | sign-off |
-| Partition hold WNS, func, SS / TT / FF | 0 or more | +32.7 / +19.8 / +11.3 ps, TNS 0 | sign-off |
-| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,893.1 / +11.3 ps | sign-off |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +43.6 / +178.6 / +244.5 ps, TNS 0 | sign-off |
-| Top hold WNS, func, SS / TT / FF | 0 or more | +25.9 / +17.7 / +9.9 ps, TNS 0 | sign-off |
-| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +557.4 / +1,297.8 / +1,706.2 ps, hold +23.4 / +17.7 / +9.9 ps, TNS 0 | sign-off |
-| Data slew, partition / top, SS | at most 200 ps | 161.0 / 170.3 ps | sign-off |
+| Partition setup WNS, func, SS / TT / FF | 0 or more | +117.5 / +203.7 / +248.5 ps, TNS 0 | sign-off |
+| Partition hold WNS, func, SS / TT / FF | 0 or more | +32.7 / +19.6 / +11.5 ps, TNS 0 | sign-off |
+| Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,864.7 / +11.5 ps | sign-off |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +19.8 / +182.3 / +242.6 ps, TNS 0 | sign-off |
+| Top hold WNS, func, SS / TT / FF | 0 or more | +25.5 / +18.1 / +10.0 ps, TNS 0 | sign-off |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +577.1 / +1,309.3 / +1,716.1 ps, hold +25.5 / +18.1 / +10.0 ps, TNS 0 | sign-off |
+| Data slew, partition / top, SS | at most 200 ps | 162.4 / 161.1 ps | sign-off |
 | Fanout, partition / top | at most 32 | 28 / 32 at the top's clock root buffer | sign-off |
-| Clock slew, partition / top, TT | at most 60 ps | 40.4 / 39.8 ps | sign-off |
-| Port register skew, partition / top, SS | within 50 ps of the mean | 8.9 / 26.0 ps | sign-off |
-| Flat timing, func, SS / FF | 0 or more | setup +26.0 / +231.0 ps, hold +26.0 / +9.9 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +547.3 / +1,694.5 ps, hold +23.9 / +9.9 ps | `make flat-timing` |
-| core_clk insertion through the hierarchy | at most 595 ps | **622.9 ps (open)** | `make flat-timing` |
-| core_clk skew at unscheduled flops | 100 ps | 75.5 ps | `make flat-timing` |
-| cfg_clk insertion | at most 420 ps | 201.0 ps | `make flat-timing` |
-| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 27.4 ps earlier | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 8.8 ps, 158.4 ps | `make flat-timing` |
-| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +47.8 to +48.7 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -84.3 to -72.6 ps | `make skew-schedule` |
-| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +54.6 to +70.5 ps | `make skew-schedule` |
-| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | **-55.8 to -36.0 ps, 17 of 2,816 endpoints up to 0.8 ps early (open)** | `make skew-schedule` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.43% / 5.74% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.5% / 1.3% | `make area-fhrx_port`, `area-fhrx` |
-| Partition utilization | 58% | 57.8% | `make area-fhrx_port` |
+| Clock slew, partition / top, TT | at most 60 ps | 40.5 / 44.6 ps | sign-off |
+| Port register skew, partition / top, SS | within 50 ps of the mean | 8.8 / 40.2 ps | sign-off |
+| Flat timing, func, SS / FF | 0 or more | setup +18.0 / +242.9 ps, hold +25.6 / +10.0 ps | `make flat-timing` |
+| Flat timing, shift, SS / FF | 0 or more | setup +585.1 / +1,720.2 ps, hold +25.6 / +10.0 ps | `make flat-timing` |
+| core_clk insertion through the hierarchy | at most 595 ps | 579.0 ps | `make flat-timing` |
+| core_clk skew at unscheduled flops | 100 ps | 88.5 ps | `make flat-timing` |
+| cfg_clk insertion | at most 420 ps | 211.2 ps | `make flat-timing` |
+| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 1.8 ps later | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 9.0 ps, 158.6 ps | `make flat-timing` |
+| Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +47.9 to +48.7 ps | `make offsets-fhrx_port` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.7 to -72.8 ps | `make skew-schedule` |
+| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +55.5 to +69.9 ps | `make skew-schedule` |
+| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -51.7 to -39.5 ps | `make skew-schedule` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.44% / 6.21% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.6% / 1.2% | `make area-fhrx_port`, `area-fhrx` |
+| Partition utilization | 58% | 57.7% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
 | Die area, partition / top | at most 7,350 / 273,100 µm² | 7,334.2 / 272,957.1 µm² | sign-off, goals |
-| Static IR drop, partition / top | 0.5% / 1.5% | 0.081% / 0.55% VDD, 0.58% VSS | sign-off |
-| Power on the workload, TT | | 5.84 mW a partition; 144.40 mW for the block | sign-off |
+| Static IR drop, partition / top | 0.5% / 1.5% | 0.081% / 0.61% VDD, 0.57% VSS | sign-off |
+| Power on the workload, TT | | 5.84 mW a partition; 144.34 mW for the block | sign-off |
 | DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off |
-| Placed cells, both levels | about 202,000 (estimate) | 272,944 (8 x 24,826 + 74,336), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
+| Placed cells, both levels | about 202,000 (estimate) | 273,829 (8 x 24,823 + 75,245), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
 | Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,291 (19,021 without buffers and ties) | sign-off, size |
 | Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 46,282 without buffers and ties (46,771 in all), over twice the estimate | sign-off, size |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
@@ -98,7 +100,7 @@ completed. Figures at SS include 5% OCV and the setup uncertainty.
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 | Four-state check after reset | nothing unknown, every partition register at its reset value | 0 of 15 control outputs over 4,000 cycles; 336 partition register reads at 0 from a power-up state with a captured write | `make four-state` |
 | Hand-off timing models against their netlists | within 5 ps or 5% | within it at every figure | `make handoff-models` |
-| Hand-off timing models against flat timing | within 5 ps or 5% | **fast clock to output at cfg_ack of u_port0 10.8 ps late against its bound of 8.8 ps (open)**; every other figure within | `make handoff-models-flat` |
+| Hand-off timing models against flat timing | within 5 ps or 5% | within it at every figure; closest the fast clock to output at cfg_ack of u_port0, +6.4 ps against 9.3 ps | `make handoff-models-flat` |
 
 Rows marked sign-off come from the repeated whole runs of both levels;
 rows with a `make` target from our own checks in `make signoff` on the same
@@ -106,16 +108,7 @@ layouts. The flat shift setup at SS is scan_clk's own group.
 
 Open, each in signoff/pending with its figure and cause:
 
-- The core_clk insertion through the hierarchy, 622.9 ps against 595 ps.
-  The partition's tree came out two levels deeper than the release's from
-  the same settings, its timing view's insertion rose by about 29 ps, and
-  the top's tree, which aligns each partition's latest register with its
-  own, came about 30 ps later with it.
-- The tracker bitmap group, whose earliest 17 endpoints fall up to 0.8 ps
-  outside its 15 ps on the new top tree.
-- The fast timing model's clock to output at `cfg_ack` of `u_port0`, 10.8 ps
-  over flat timing against a bound of 8.8 ps.
-- The total placed cell count, 272,944 against the estimate of about
+- The total placed cell count, 273,829 against the estimate of about
   202,000, whose breakdown by unit and by the cells the layout adds stands
   in the plan (Cell count), which corrects the planned size to about
   275,000.
@@ -131,17 +124,21 @@ Open, each in signoff/pending with its figure and cause:
   rec_valid is asserted, because the flow stage uses the slot only in a
   valid header record, as read from rtl/port_flow.sv.
 
-A first trial against the insertion, at the layout level only, is in
-runs/2026-12-23-insertion-trial.rst: it brings the insertion under the limit
-on the layout's parasitics but misses setup, and it is not in the flow. The
-other two have not been attempted; no setting was changed for them.
+The three own checks that missed on the previous layout (the core_clk
+insertion, the tracker bitmap group and the fast model at `cfg_ack`) were
+closed by the flow changes of runs/2026-12-23-clock-closure.rst; a first
+trial against the insertion, which changed the partition's timing views
+instead, is in runs/2026-12-23-insertion-trial.rst and is not used.
 
-Near their bars, with margin less than 10%: the top's clock tree root
-buffer at a fanout of 32 (the top's placement and tree keep sign-off's own
-limit of 32, while the flow's repair of logic works to 28), the partition's
-utilization at 57.8% of its specified 58%, the top's die area, and hold at
-FF, about 10 ps at both levels (the flow's 10 ps margin; 9.9 ps in flat
-timing).
+Near their bars, with margin less than 10%: the core_clk insertion through
+the hierarchy at 579.0 ps of 595 ps, the top's clock tree root buffer at a
+fanout of 32 (the top's placement and tree keep sign-off's own limit of 32,
+while the flow's repair of logic works to 28), the partition's utilization
+at 57.7% of its specified 58%, the top's die area, and hold at FF, about
+10 ps at both levels (the flow's 10 ps margin; 10.0 ps in flat timing).
+Within 20%: the core_clk skew at unscheduled flops, 88.5 of 100 ps, and
+the top's port register skew, 40.2 of 50 ps, whose earliest port registers
+are those of the drain port.
 
 ## Building
 
