@@ -102,9 +102,9 @@ setup uncertainty.
 | Hand-off timing models against their netlists | within 5 ps or 5% | within it at every figure | `make handoff-models` |
 | Hand-off timing models against flat timing | within 5 ps or 5% | within it at every figure; closest the fast clock to output at cfg_ack of u_port0, +6.4 ps against 9.3 ps | `make handoff-models-flat` |
 
-Rows marked sign-off come from the repeated whole runs of both levels;
-rows with a `make` target from our own checks in `make signoff` on the same
-layouts. The flat shift setup at SS is scan_clk's own group.
+Rows marked sign-off come from the whole runs of both levels; rows with a
+`make` target from our own checks, run as `make signoff` runs them, on the
+same layouts. The flat shift setup at SS is scan_clk's own group.
 
 Open, each in signoff/pending with its figure and cause:
 
