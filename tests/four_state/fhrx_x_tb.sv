@@ -1,5 +1,9 @@
 // Four-state check of fhrx: no control output is unknown once reset is released,
-// and the partitions' registers hold their reset values after bring-up
+// and the partitions' registers hold their reset values after bring-up.
+// With +random_start the simulator runs fhrx in two states from a random
+// start, and the same bring-up and reads show that every partition register
+// reads its reset value whatever the flops power up with; the result line
+// then begins RANDOM START instead of FOUR STATE.
 `timescale 1ns / 1ps
 
 module fhrx_x_tb;
@@ -380,8 +384,9 @@ module fhrx_x_tb;
              sampled, scan_first_unknown);
       failed++;
     end
-    $display("FOUR STATE %s: %0d control outputs and scan_out over %0d core cycles and the partitions' registers, %0d failed",
-             failed ? "FAIL" : "PASS", CONTROLS, sampled, failed);
+    $display("%s %s: %0d control outputs and scan_out over %0d core cycles and the partitions' registers, %0d failed",
+             $test$plusargs("random_start") ? "RANDOM START" : "FOUR STATE", failed ? "FAIL" : "PASS", CONTROLS,
+             sampled, failed);
     $finish;
   end
 
