@@ -1,13 +1,14 @@
 # Simulation checks with poppy: a scan shift through the chains of the placed
-# partition and of the top, and the top's control outputs and partition
-# registers in four states after reset. This file is read before
+# partition and of the top, the top's control outputs and partition
+# registers in four states after reset, and the partition registers after
+# reset from random starts in two states. This file is read before
 # flow/flow.mk, so the flow's paths appear in recipes only.
 
 SIMULATION_EXE := poppy
 SIMULATION_THREADS := 2
 SIMULATION = $(SIMULATION_EXE) sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --seed 1 -nospecify
 
-.PHONY: port-scan-sim top-scan-sim four-state
+.PHONY: port-scan-sim top-scan-sim four-state random-start
 
 # Kit cell models under every threshold flavor, for the netlist and for the
 # RTL's clock wrappers
@@ -164,4 +165,50 @@ four-state: $(SIMULATION_CELLS)
 	  else \
 	    grep -h '^ERROR' $(FOUR_STATE)/power_up/sim.log; \
 	    echo "Rejected as expected: tests/cases/fhrx_x_power_up.sh"; \
+	  fi
+
+# Random-start check of the top RTL: the four-state bench's bring-up and
+# partition register reads, with fhrx in two states from each of eight
+# random starts. A flop whose reset is lost powers up at 1 in some of them
+# and can then reach a register that the bench reads. Every start must pass;
+# the damaged RTL must fail in at least one, and every run must end in a
+# result line.
+RANDOM_START = $(BUILD)/random_start
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+
+# $(call random_start,RTL_FOLDER,FOLDER) runs every start, with the log of
+# start N in FOLDER/N.log, and writes one line a start to FOLDER/summary.txt:
+# the start, the exit status and the result line.
+define random_start
+rm -f $(2)/summary.txt; \
+for start in $(RANDOM_START_SEEDS); do \
+  $(SIMULATION) --two-state=random:$$start --two-state-module fhrx --top fhrx_x_tb \
+    $$(ls $(1)/*_pkg.sv) $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$') \
+    tb/fakeram7_2048x39.sv $(SIMULATION_CELLS) tests/four_state/fhrx_x_tb.sv +random_start \
+    >$(2)/$$start.log 2>&1; \
+  status=$$?; \
+  echo "start $$start: exit $$status, $$(grep -h '^RANDOM START' $(2)/$$start.log || echo 'no result line')" \
+    >>$(2)/summary.txt; \
+done
+endef
+
+random-start: $(SIMULATION_CELLS)
+	@rm -rf $(RANDOM_START)
+	@mkdir -p $(RANDOM_START)/case
+	@$(call random_start,rtl,$(RANDOM_START)); \
+	  cat $(RANDOM_START)/summary.txt; \
+	  grep -h '^ERROR' $(RANDOM_START)/*.log; \
+	  passed=$$(grep -c ': exit 0, RANDOM START PASS' $(RANDOM_START)/summary.txt); \
+	  [ "$$passed" -eq $(words $(RANDOM_START_SEEDS)) ] \
+	    || { echo "FAIL: partition registers of fhrx not at their reset values from $$(( $(words $(RANDOM_START_SEEDS)) - passed )) random starts"; exit 1; }
+	@tests/cases/fhrx_lost_counter_reset.sh rtl $(RANDOM_START)/case/rtl
+	@$(call random_start,$(RANDOM_START)/case/rtl,$(RANDOM_START)/case); \
+	  cat $(RANDOM_START)/case/summary.txt; \
+	  if grep -q 'no result line' $(RANDOM_START)/case/summary.txt; then \
+	    echo "FAIL: the random-start check did not run on tests/cases/fhrx_lost_counter_reset.sh"; exit 1; \
+	  elif ! grep -q ': exit 1, RANDOM START FAIL' $(RANDOM_START)/case/summary.txt; then \
+	    echo "FAIL: the random-start check passed tests/cases/fhrx_lost_counter_reset.sh"; exit 1; \
+	  else \
+	    grep -h '^ERROR' $(RANDOM_START)/case/*.log; \
+	    echo "Rejected as expected: tests/cases/fhrx_lost_counter_reset.sh"; \
 	  fi
