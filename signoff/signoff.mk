@@ -30,13 +30,14 @@ ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-fhrx_port ci-function-fhrx ci-layout
 	$(MAKE) --no-print-directory mutant-proof
+	$(MAKE) --no-print-directory random-start
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the sign-off runs one after the
 # other, then our own checks of the targets that the sign-off command
 # doesn't measure, and last the hand-off views of both levels. Every check
 # runs even after a failure, and the target fails if any of them did.
-OWN_CHECKS := port-scan-sim top-scan-sim four-state \
+OWN_CHECKS := port-scan-sim top-scan-sim four-state random-start \
   offsets-fhrx_port offsets-fhrx offsets-case \
   skew-schedule skew-schedule-case \
   area-fhrx_port area-fhrx area-case \
