@@ -19,7 +19,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(PARTITION_FAST_LIB) FORCE
 	@$(HASH_INPUTS) $@ $< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(PARTITION_LIB) $(PARTITION_FAST_LIB) \
-	  flow/fhrx/pre_cts.tcl flow/fhrx/post_cts.tcl flow/fhrx/partition_clock.tcl flow/fhrx/pre_final_report.tcl flow/common/clock_rc.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv \
+	  flow/fhrx/pre_cts.tcl flow/fhrx/post_cts.tcl flow/common/clock_slew_repair.tcl flow/fhrx/partition_clock.tcl flow/fhrx/pre_final_report.tcl flow/common/clock_rc.tcl flow/common/skew_schedule.tcl flow/skew_schedule.csv \
 	  "CTS=$(LAYOUT_TOP_CTS_ARGS)" "DONT_USE=$(ROUTE_DONT_USE)" LAYOUT=$(LAYOUT_VERSION)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.inputs

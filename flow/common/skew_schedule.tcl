@@ -19,6 +19,12 @@ set ::skew_pads {BUFx2 BUFx3 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set ::skew_most_pads 6
 set ::skew_step 8.0
 
+# A level may set a slew target for the tree nets that the chains hang
+# from, with a proc tree_slew_repair {target} that grows tree buffers and
+# returns the number of changes. After the rounds, the nets over it are
+# repaired and the rounds run once more on the changed tree.
+set ::skew_tree_slew ""
+
 # Rough delay of each pad at SS, driving the next cell of a chain. It picks
 # the first try, and every choice is measured afterwards.
 set ::skew_pad_delays {BUFx2 17 BUFx3 16 HB1xp67 20 HB2xp67 30 HB3xp67 43 HB4xp67 57}
@@ -552,54 +558,65 @@ proc apply_skew_schedule {level} {
   # level up. The last round only sizes, so that no chain ends on an untried
   # change. A chain that no step changed is left alone until the others move
   # it by a picosecond.
-  set stuck {}
-  for {set round 1} {$round <= $::skew_rounds} {incr round} {
-    set reference [skew_reference $scheduled $scene]
-    set todo {}
-    for {set index 0} {$index < $count} {incr index} {
-      set score [skew_score [lindex $chains $index] $reference $scene]
-      if {[dict exists $stuck $index] && abs($score - [dict get $stuck $index]) < 1.0} {
-        continue
+  set total_rounds 0
+  foreach pass {chains tree} {
+    if {$pass eq "tree"} {
+      if {$::skew_tree_slew eq "" || ![tree_slew_repair $::skew_tree_slew]} {
+        break
       }
-      dict unset stuck $index
-      if {$score > $::skew_tolerance} {
-        lappend todo $index
-      }
+      detailed_placement
+      estimate_parasitics -placement
     }
-    if {![llength $todo]} {
-      break
-    }
-    set changed [skew_trim chains $todo $reference $scene]
-    if {$round == $::skew_rounds} {
-      break
-    }
-    set misses [lmap index $todo { skew_miss [lindex $chains $index] $reference $scene }]
-    foreach index $todo miss $misses {
-      set chain [lindex $chains $index]
-      set before [dict get $chain cells]
-      set pads [dict get $chain pads]
-      set hang [dict get $chain level]
-      if {$miss < -$::skew_step && $pads < $::skew_most_pads} {
-        set cell ""
-        dict for {name delay} $::skew_pad_delays {
-          if {$cell eq "" || abs($delay + $miss) < abs([dict get $::skew_pad_delays $cell] + $miss)} {
-            set cell $name
-          }
+    set stuck {}
+    for {set round 1} {$round <= $::skew_rounds} {incr round} {
+      set reference [skew_reference $scheduled $scene]
+      set todo {}
+      for {set index 0} {$index < $count} {incr index} {
+        set score [skew_score [lindex $chains $index] $reference $scene]
+        if {[dict exists $stuck $index] && abs($score - [dict get $stuck $index]) < 1.0} {
+          continue
         }
-        skew_add chain $cell [dict get $chain location]
-        dict incr chain pads
-      } elseif {$miss > $::skew_step && $pads} {
-        skew_drop chain
-      } elseif {$miss > $::skew_tolerance && !$pads && $hang >= 0 && $hang + 1 < [llength [dict get $chain path]]} {
-        skew_hang chain [expr {$hang + 1}]
+        dict unset stuck $index
+        if {$score > $::skew_tolerance} {
+          lappend todo $index
+        }
       }
-      if {$index ni $changed && [dict get $chain cells] eq $before} {
-        dict set stuck $index [expr {abs($miss)}]
+      if {![llength $todo]} {
+        break
       }
-      lset chains $index $chain
+      set changed [skew_trim chains $todo $reference $scene]
+      if {$round == $::skew_rounds} {
+        break
+      }
+      set misses [lmap index $todo { skew_miss [lindex $chains $index] $reference $scene }]
+      foreach index $todo miss $misses {
+        set chain [lindex $chains $index]
+        set before [dict get $chain cells]
+        set pads [dict get $chain pads]
+        set hang [dict get $chain level]
+        if {$miss < -$::skew_step && $pads < $::skew_most_pads} {
+          set cell ""
+          dict for {name delay} $::skew_pad_delays {
+            if {$cell eq "" || abs($delay + $miss) < abs([dict get $::skew_pad_delays $cell] + $miss)} {
+              set cell $name
+            }
+          }
+          skew_add chain $cell [dict get $chain location]
+          dict incr chain pads
+        } elseif {$miss > $::skew_step && $pads} {
+          skew_drop chain
+        } elseif {$miss > $::skew_tolerance && !$pads && $hang >= 0 && $hang + 1 < [llength [dict get $chain path]]} {
+          skew_hang chain [expr {$hang + 1}]
+        }
+        if {$index ni $changed && [dict get $chain cells] eq $before} {
+          dict set stuck $index [expr {abs($miss)}]
+        }
+        lset chains $index $chain
+      }
+      detailed_placement
+      estimate_parasitics -placement
     }
-    detailed_placement
-    estimate_parasitics -placement
+    incr total_rounds [expr {$round - 1}]
   }
 
   if {[llength $barred]} {
@@ -618,7 +635,7 @@ proc apply_skew_schedule {level} {
               [dict get $chain group] [[lindex [dict get $chain sinks] 0] getName] $miss $slew]
     }
   }
-  set rounds [expr {$round - 1}]
+  set rounds $total_rounds
   puts [format "skew schedule: %d chains of %d cells on %s after %d %s, %s now at %.1f ps" \
           $count $cells $level $rounds [expr {$rounds == 1 ? "round" : "rounds"}] $::skew_clock $reference]
 }

@@ -202,9 +202,23 @@ read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock slew: the tree's long wires and overloaded buffers are mended
+# before the partitions' clocks and the skew schedule are built on it. The
+# schedule then hangs its chains on tree nets, and the tree is mended once
+# more without new cells, after which the schedule's rounds run again. That
+# second pass takes long wires down to 55 ps: on the layout of commit
+# bdb25c9 the sign-off extraction read a long clock wire at up to 1.35
+# times its placement estimate (91.6 against 67.8 ps).
+source flow/common/clock_slew_repair.tcl
+repair_clock_slew 60.0 62.0
+proc tree_slew_repair {target} {
+  repair_clock_slew $target 55.0 -keep_cells
+}
+
 # Skew schedule, built on the tree and recorded planned against achieved
 source flow/common/skew_schedule.tcl
 source flow/fhrx/partition_clock.tcl
+set ::skew_tree_slew 60.0
 delay_partition_clocks
 apply_skew_schedule fhrx
 report_skew_schedule fhrx $::env(REPORTS_DIR)/skew_schedule.csv
