@@ -208,6 +208,43 @@ if {$unconstrained} {
 }
 say ""
 
+# Slew against the constraints' limits at every pin of both levels: 200 ps
+# on data and 80 ps on clock paths, each pin with the limit that applies to
+# it. The sign-off command judges data slew and the slew at register clock
+# pins, not the clock-path limit at the tree's own pins.
+proc slew_rows {text} {
+  set rows {}
+  foreach line [split $text \n] {
+    set line [string trimright $line]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
+      lappend rows [list $pin $limit $slew $slack]
+    } elseif {$line ne "" && $line ne "max slew" && ![regexp {^-+$} $line]
+              && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      fail "slew report line not understood: $line"
+    }
+  }
+  return $rows
+}
+with_output_to_variable worst_slew {report_check_types -max_slew -digits 1}
+set worst_rows [slew_rows $worst_slew]
+with_output_to_variable slew_violators {report_check_types -max_slew -violators -digits 1}
+set slew_misses [slew_rows $slew_violators]
+if {[llength $worst_rows] != 1} {
+  fail "the slew report gives [llength $worst_rows] worst pins, not one"
+} else {
+  lassign [lindex $worst_rows 0] pin limit slew slack
+  say [format "%-22s worst slack %s ps at %s, %s ps against %s ps" "max slew" $slack $pin $slew $limit]
+}
+say [format "%-22s %d pins over their limit" "" [llength $slew_misses]]
+foreach row [lrange $slew_misses 0 [expr {$path_count - 1}]] {
+  lassign $row pin limit slew slack
+  say [format "  %s %s ps against %s ps" $pin $slew $limit]
+}
+if {[llength $slew_misses]} {
+  fail "max slew: [llength $slew_misses] pins over their limit at $corner"
+}
+say ""
+
 # Slack by path group
 set misses {}
 say "Slack by path group (ps)"
