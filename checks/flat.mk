@@ -20,6 +20,7 @@ FLAT_SHIFT_SDC := constraints/fhrx_shift.sdc constraints/fhrx_flat_shift.sdc
 # constraints derate it for both corners.
 FLAT_BANK_LIB := $(ASAP7_LIBS)/fakeram7_2048x39.lib
 FLAT_SS_LIBS := $(SLOW_LIBS) $(FLAT_BANK_LIB)
+FLAT_TT_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS)) $(FLAT_BANK_LIB)
 FLAT_FF_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(FLAT_BANK_LIB)
 
 # Clock tree limits in ps, judged at SS
@@ -33,7 +34,7 @@ RX_SKEW_PS := 80
 # $(call flat_session,MODE,CORNER,SDC_FILES,SCHEDULE,NAME) writes $(FLAT)/NAME.rpt and NAME.log
 define flat_session
 rm -f $(FLAT)/$(5).rpt; \
-case $(2) in SS) libs="$(FLAT_SS_LIBS)" ;; FF) libs="$(FLAT_FF_LIBS)" ;; *) libs="" ;; esac; \
+case $(2) in SS) libs="$(FLAT_SS_LIBS)" ;; TT) libs="$(FLAT_TT_LIBS)" ;; FF) libs="$(FLAT_FF_LIBS)" ;; *) libs="" ;; esac; \
 MODE=$(1) CORNER=$(2) SDC_FILES="$(3)" SKEW_SCHEDULE=$(4) REPORT_FILE=$(FLAT)/$(5).rpt LIBERTY_FILES="$$libs" \
   TOP_MODULE=fhrx PARTITION_MODULE=fhrx_port PATH_COUNT=$(FLAT_PATHS) \
   TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v TOP_PARASITICS=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
@@ -51,7 +52,7 @@ flat-timing:
 	@mkdir -p $(FLAT)
 	@status=0; \
 	for mode in func shift; do \
-	  for corner in SS FF; do \
+	  for corner in SS TT FF; do \
 	    name=$${mode}_$$corner; \
 	    case $$mode in func) sdc="$(FLAT_FUNC_SDC)" ;; shift) sdc="$(FLAT_SHIFT_SDC)" ;; esac; \
 	    $(call flat_session,$$mode,$$corner,$$sdc,$(FLAT_SCHEDULE),$$name); \
@@ -66,7 +67,7 @@ flat-timing:
 	    fi; \
 	  done; \
 	done; \
-	cat $(FLAT)/func_SS.rpt $(FLAT)/func_FF.rpt $(FLAT)/shift_SS.rpt $(FLAT)/shift_FF.rpt \
+	cat $(FLAT)/func_SS.rpt $(FLAT)/func_TT.rpt $(FLAT)/func_FF.rpt $(FLAT)/shift_SS.rpt $(FLAT)/shift_TT.rpt $(FLAT)/shift_FF.rpt \
 	  >$(FLAT)/flat_timing.rpt 2>/dev/null; \
 	echo "Report in $(FLAT)/flat_timing.rpt"; \
 	exit $$status
