@@ -1,19 +1,19 @@
 name,figure,value
 fhrx,bench_drain_res_per_cycle,2
 fhrx,bench_ingest_lost_res,0
-fhrx,cell_area_um2,10403.9
+fhrx,cell_area_um2,10309.2
 fhrx,core_area_um2,268461
 fhrx,die_area_um2,272957
 fhrx,excepted_endpoints,108
 fhrx,exceptions,11
-fhrx,hold_slack_ns,0.009977
+fhrx,hold_slack_ns,0.010089
 fhrx,max_delays_ns,12.4
 fhrx,period_ns,1
-fhrx,power_mw,144.342
-fhrx,setup_slack_ns,0.019759
+fhrx,power_mw,144.161
+fhrx,setup_slack_ns,0.050914
 fhrx,synth_cells,46771
 fhrx,timed_endpoints,74917
-fhrx,wire_length_um,1.00293e+06
+fhrx,wire_length_um,999416
 fhrx_port,bench_drain_res_per_cycle,2
 fhrx_port,bench_ingest_lost_res,0
 fhrx_port,cell_area_um2,3986.36
