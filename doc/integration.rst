@@ -10,10 +10,10 @@ sixteen ``fakeram7_2048x39`` banks. The chip sees only the top's pins, but
 the partition's views ship with it, because the top's netlist and timing
 views refer to it.
 
-These notes are for the layouts of runs/2026-12-23-clock-closure.rst,
+These notes are for the layouts of runs/2026-12-24-clock-slew.rst,
 built from the RTL of commit b86eab4, which mends four faults of release
-1.0 (commit b8d8925), with the flow of commit 57ec0cd for the partition and
-of commit bdb25c9 for the top. Each figure below names the run record under ``runs/`` or
+1.0 (commit b8d8925), with the flow of commit 57ec0cd for the partition
+(the same layout as with commit 4b70ab3) and of commit 4b70ab3 for the top. Each figure below names the run record under ``runs/`` or
 the command that made it. Unless a row says otherwise, figures come from
 that record: the sign-off runs of both levels and our own checks in
 ``make signoff``, from a build folder that started empty.
@@ -30,12 +30,12 @@ Block and placement
      - Source
    * - ``fhrx``
      - 510.840 x 534.330
-     - 8 partitions, 16 banks, 75,245 placed cells, 46.22% utilization
-     - runs/2026-12-23-clock-closure.rst
+     - 8 partitions, 16 banks, 74,374 placed cells, 46.19% utilization
+     - runs/2026-12-24-clock-slew.rst
    * - ``fhrx_port``
      - 119.664 x 61.290 (core 117.50 x 59.13)
      - 24,823 placed cells without taps, 57.7% utilization
-     - runs/2026-12-23-clock-closure.rst
+     - runs/2026-12-24-clock-slew.rst
 
 Inside the top, the partitions stand in one column on the west side, all in
 orientation N, with their lower-left corners at x = 18.36 µm, ``u_port0`` at
@@ -114,17 +114,19 @@ parasitics of the whole sign-off runs) gave at SS:
 
 ::
 
-    core_clk insertion 579.0 ps, limit 595 ps
-    core_clk skew 88.5 ps, limit 100 ps
-    cfg_clk insertion 211.2 ps, limit 420 ps
+    core_clk insertion 593.1 ps, limit 595 ps
+    FAIL: core_clk skew 101.7 ps, over the limit of 100 ps
+    cfg_clk insertion 207.1 ps, limit 420 ps
     rx_clk0 insertion in u_port0 158.0 ps, limit 350 ps
 
-The ``cfg_clk`` registers arrive 1.8 ps after the mean of the top's
-``core_clk`` registers (the plan asks for 50 ps at most).
+The skew misses its limit by 1.7 ps: the latest flops are inside
+``u_port0``, whose ``core_clk`` pin the top's tree reaches 40 ps after
+that of ``u_port6``. The ``cfg_clk`` registers arrive 0.7 ps after the mean
+of the top's ``core_clk`` registers (the plan asks for 50 ps at most).
 
 The top's Liberty views carry the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
-``final/fhrx_slow.lib`` they span 214 to 249 ps and 610 to 646 ps for
+``final/fhrx_slow.lib`` they span 217 to 252 ps and 633 to 668 ps for
 ``core_clk`` over its slew table. The port budgets count from
 the mean arrival, not from either bound. The four scheduled groups of
 registers, offset from the rest by up to 80 ps on purpose, do not change
@@ -256,19 +258,19 @@ feeds each rail at those pins.
    * - Static IR drop, partition
      - 0.5%
      - 0.081%
-     - runs/2026-12-23-clock-closure.rst
+     - runs/2026-12-24-clock-slew.rst
    * - Static IR drop, top
      - 1.5%
-     - 0.61% on ``VDD``, 0.57% on ``VSS``
-     - runs/2026-12-23-clock-closure.rst
+     - 0.56% on ``VDD``, 0.58% on ``VSS``
+     - runs/2026-12-24-clock-slew.rst
    * - Power of one partition, workload run at TT
      -
      - 5.84 mW
-     - runs/2026-12-23-clock-closure.rst
+     - runs/2026-12-24-clock-slew.rst
    * - Power of the block, workload run at TT
      -
-     - 144.34 mW, the partitions counted with their own run's power
-     - runs/2026-12-23-clock-closure.rst
+     - 144.16 mW, the partitions counted with their own run's power
+     - runs/2026-12-24-clock-slew.rst
 
 The workload is the activity of the bench's sustained run
 (``+test=workload``).
@@ -388,10 +390,10 @@ definition and a manifest.
      - Sign-off
    * - ``fhrx_port``
      - RTL of commit b86eab4
-     - SIGNOFF PASS, 27 checks passed (runs/2026-12-23-clock-closure.rst)
+     - SIGNOFF PASS, 27 checks passed (runs/2026-12-24-clock-slew.rst)
    * - ``fhrx``
      - RTL of commit b86eab4
-     - SIGNOFF PASS, 29 checks passed (runs/2026-12-23-clock-closure.rst)
+     - SIGNOFF PASS, 29 checks passed (runs/2026-12-24-clock-slew.rst)
 
 Worst slacks of both levels are in the README's status table.
 
@@ -452,29 +454,29 @@ Results on these layouts, with differences as model less reference (ps):
    * - ``fhrx_port``
      - ``u_port0`` and ``u_port7`` flat in the top
      - 108 (3 corners x 2 instances x 18)
-     - clock to output +0.4 to +6.5, the model always later; setup and
-       hold within 1.7. The closest to its bound is the fast model's
-       latest clock to output at ``cfg_ack`` of ``u_port0``, +6.4 against
+     - clock to output +0.3 to +3.1, the model always later; setup and
+       hold within 1.6. The closest to its bound is the fast model's
+       latest clock to output at ``cfg_ack`` of ``u_port7``, +3.0 against
        9.3
      - pass
    * - ``fhrx``
      - its netlist, partitions as their models
      - 48 (3 corners x 16)
-     - within 0.9 (clock to output at ``drain_req_ready``, TT)
+     - within 0.7 (clock to output at ``drain_valid``, SS)
      - pass
    * - ``fhrx``
      - the top flat, partitions as netlists
      - 48
-     - within 0.9
+     - within 0.7
      - pass
 
 The partition model's clock-to-output figures are later than flat timing
 at every corner. Flat timing sees the resistance of the wire on each
 output, where the model takes it as a lumped load. A top that times its
 paths from the partition's outputs through the model is therefore up to
-6.5 ps pessimistic for setup and up to 5.2 ps optimistic for hold (the
-earliest clock to output at ``cfg_ack`` of ``u_port0``). On the previous
-layout the output buffer of ``cfg_ack`` stood 29 µm inside its pin, and
+3.1 ps pessimistic for setup and up to 2.4 ps optimistic for hold (the
+earliest clock to output). On the layout of
+runs/2026-12-22-rtl-mends.rst the output buffer of ``cfg_ack`` stood 29 µm inside its pin, and
 those figures were 11.1 and 9.1 ps; the partition's flow now puts every
 output buffer beside its pin. Flat timing of the
 whole block (``make flat-timing``) times those paths without models. The top's input setup figures are negative at
@@ -500,6 +502,19 @@ timing arcs is therefore an estimate, namely setup and hold at SS and FF
 on the paths into and out of the banks. The SRAM clock offsets rest on the
 clock tree, not on the bank's arcs.
 
+Known issues, which the sign-off command does not judge (flat timing on
+sign-off's parasitics, runs/2026-12-24-clock-slew.rst):
+
+- At SS, one pin of the ``core_clk`` tree, ``clkbuf_10_6__f__016277_/A``,
+  reads 81.1 ps of slew against the constraints' 80 ps on clock paths
+  (77.4 ps at TT). It feeds the divider's reset synchronizer, which stands
+  with the divider and the ``cfg_clk`` mux in the west margin beside
+  ``u_port2``, across the partition from its driver.
+- ``core_clk`` skew through the hierarchy is 101.7 ps against 100 ps.
+- Flat hold at FF misses by up to 9.0 ps at ``drain_data[26]`` (35
+  endpoints), where the top's own sign-off reads +32.9 ps at that output.
+  A chip that times the block through its views does not see this miss.
+
 Open items in signoff/pending:
 
 .. list-table::
@@ -508,7 +523,7 @@ Open items in signoff/pending:
    * - Item
      - State
    * - Total placed cells
-     - 273,829 without taps against about 202,000 estimated; the plan's
+     - 272,958 without taps against about 202,000 estimated; the plan's
        Cell count corrects the planned size to about 275,000.
    * - Mutant 109 (the flow stage's byte count during a stall)
      - Argued unreachable at 1.0 GHz, not proved.

@@ -1515,6 +1515,8 @@ limits. Short project scripts cover the rest:
 
 - a scan shift simulation through every chain,
 - a four-state simulation in which no control output is unknown after reset,
+- simulations from random power-up states in which every partition register
+  reads its reset value after reset,
 - flat timing across the hierarchy,
 - hold-buffer area per group against 8% and 10%,
 - the skew schedule planned against achieved,

@@ -10,6 +10,18 @@ After the clock tree is built, ``flow/common/skew_schedule.tcl`` hangs each
 group on a chain of buffers (late groups) or moves it up the tree (early
 groups) and sizes the chain until the group sits on its plan at SS.
 
+At the top, the chains hang on nets of the ``core_clk`` tree, and a tree
+buffer can end up driving many chain inputs: on the layout of commit
+bdb25c9 a BUFx4 drove twelve tracker chain inputs at 75.0 ps of slew at SS
+on the layout's own extraction. After its rounds the schedule therefore
+hands the tree to the top's clock slew repair
+(``flow/common/clock_slew_repair.tcl``), which, without adding cells, grows
+a tree buffer whose loads exceed 60 ps on placement estimates to BUFx12
+and moves a lone buffer at the far end of a long wire to where its wires
+balance. If anything changed, the rounds run again on the changed tree, so
+that the groups are sized on the tree as it stands. The partition sets no
+such target and its schedule runs once.
+
 Groups
 ------
 
@@ -89,8 +101,8 @@ Planned against achieved
 ------------------------
 
 Figures from ``make skew-schedule`` on the routed layouts of
-runs/2026-12-23-clock-closure.rst, built from the RTL of commit b86eab4
-with the flow of commit bdb25c9.
+runs/2026-12-24-clock-slew.rst, built from the RTL of commit b86eab4
+with the flow of commit 4b70ab3.
 Offsets are in ps.
 
 .. list-table::
@@ -111,21 +123,21 @@ Offsets are in ps.
    * - ``sram_clock``
      - 16
      - -80
-     - -89.7 / -80.7 / -72.8
-     - -54.8 / -45.5 / -36.5
-     - -9.7
+     - -88.1 / -80.4 / -72.6
+     - -53.1 / -46.6 / -42.5
+     - -8.1
    * - ``bank_arbiter``
      - 1,216
      - +60
-     - +55.5 / +63.6 / +69.9
-     - +36.9 / +41.8 / +46.9
-     - +9.9
+     - +51.4 / +61.1 / +71.1
+     - +23.7 / +35.8 / +47.9
+     - +11.1
    * - ``tracker_bitmap``
      - 2,816
      - -40
-     - -51.7 / -45.2 / -39.5
-     - -37.5 / -32.3 / -27.1
-     - -11.7
+     - -43.7 / -38.1 / -32.1
+     - -30.1 / -20.8 / -12.7
+     - +7.9
    * - limit
      -
      -
@@ -134,16 +146,15 @@ Offsets are in ps.
      - at most 15
 
 The references were 169.0 ps at SS and 100.1 ps at FF in the partition
-(3,437 registers), and 535.9 ps at SS and 326.7 ps at FF at the top (9,871
+(3,437 registers), and 539.2 ps at SS and 324.0 ps at FF at the top (9,871
 registers).
 
 Every group lies within its bounds. The tracker bitmap group came within
 0.7 ps of its tolerance in the release layout and up to 0.8 ps outside it
-on the layout of runs/2026-12-22-rtl-mends.rst. It lies 3.3 ps inside on
-this layout, whose top tree is new. Its chains are now retuned on the
-routed top like the SRAM clock and bank arbiter chains (commit a7a6d1d);
-on this layout no chain driver's mean miss exceeded the retune's 5 ps
-tolerance, so the retune made no edit.
+on the layout of runs/2026-12-22-rtl-mends.rst. Its chains are retuned on
+the routed top like the SRAM clock and bank arbiter chains (commit
+a7a6d1d). On this layout, whose tree the slew repair changed, the group
+lies 7.1 ps inside its tolerance, and the retune made no edit.
 
 The bank arbiter group needed a fix after routing. On
 the layout of the clean sign-off run (commit 86a456d), routing had made the
@@ -163,7 +174,7 @@ level and group, the planned offset, and at SS and at FF the planned arrival
 the planned arrival adds the SS plan to the FF reference, so the gap there
 shows how far the faster cells pull a group towards its level. The first
 line names the generator and the layout it was made from. The table in the
-repository is that of this layout (commit bdb25c9); the table is copied
+repository is that of this layout (commit 4b70ab3); the table is copied
 only from a passing run.
 
 ``make skew-schedule`` writes it. For each level and corner, in a session of

@@ -28,8 +28,9 @@ Since then four RTL faults have been mended (a stray register write at
 power-up, a frame taken from inside another after an rx reset, and the
 late-data events of frames without sections), and both levels have been
 laid out again from the mended RTL, with changes to the flow's clock trees
-and output buffers, and signed off. The Status below is of
-this checkout, not of the release.
+and output buffers, and signed off. The top has since been laid out once
+more, with a slew repair of its clock tree, and signed off. The Status
+below is of this checkout, not of the release.
 
 For the chip team: the integration notes, doc/integration.rst, and the skew
 schedule, doc/skew_schedule.rst. The hand-off views (GDS, LEF, Liberty at
@@ -44,48 +45,50 @@ in the build folder).
 Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.50 x 59.13 µm of core (119.66 x 61.29 µm die) and the top
 `fhrx` at 510.84 x 534.33 µm, and both are signed off (SIGNOFF PASS, the
-partition with 27 checks passed and the top with 29). Every one of our own
-checks passes on this layout; the open items below are argued or
-estimate rows, not failed checks. Every figure below comes from
-runs/2026-12-23-clock-closure.rst: the RTL of commit b86eab4, the
-partition laid out on commit 57ec0cd and the top on commit bdb25c9, the
-sign-off runs of both levels on those layouts, and our own checks and
-the hand-off, run target by target in `make signoff`'s order with the
-check files of commit 868d74a. Figures at SS include 5% OCV and the
-setup uncertainty.
+partition with 27 checks passed and the top with 29). One of our own
+checks, flat timing, misses on this layout in three places: slew against
+the constraints' clock-path limit at one pin at SS, core_clk skew, and
+hold at FF (Known issues below); every other own check passes. Every figure below comes from
+runs/2026-12-24-clock-slew.rst: the RTL of commit b86eab4, the partition
+laid out on commit 57ec0cd (the same DEF as on commit 4b70ab3) and the top
+on commit 4b70ab3, the sign-off runs of both levels on those layouts, and
+our own checks and the hand-off, run target by target in `make signoff`'s
+order with the check files of commit f8eb434. Figures at SS include 5%
+OCV and the setup uncertainty.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
 | Partition setup WNS, func, SS / TT / FF | 0 or more | +117.5 / +203.7 / +248.5 ps, TNS 0 | sign-off |
 | Partition hold WNS, func, SS / TT / FF | 0 or more | +32.7 / +19.6 / +11.5 ps, TNS 0 | sign-off |
 | Partition setup / hold WNS, shift, SS / FF | 0 or more | +1,864.7 / +11.5 ps | sign-off |
-| Top setup WNS, func, SS / TT / FF | 0 or more | +19.8 / +182.3 / +242.6 ps, TNS 0 | sign-off |
-| Top hold WNS, func, SS / TT / FF | 0 or more | +25.5 / +18.1 / +10.0 ps, TNS 0 | sign-off |
-| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +577.1 / +1,309.3 / +1,716.1 ps, hold +25.5 / +18.1 / +10.0 ps, TNS 0 | sign-off |
-| Data slew, partition / top, SS | at most 200 ps | 162.4 / 161.1 ps | sign-off |
+| Top setup WNS, func, SS / TT / FF | 0 or more | +50.9 / +166.9 / +228.8 ps, TNS 0 | sign-off |
+| Top hold WNS, func, SS / TT / FF | 0 or more | +32.0 / +18.6 / +10.1 ps, TNS 0 | sign-off |
+| Top setup / hold WNS, shift, SS / TT / FF | 0 or more | setup +680.9 / +1,336.8 / +1,704.6 ps, hold +30.1 / +18.6 / +10.1 ps, TNS 0 | sign-off |
+| Data slew, partition / top, SS | at most 200 ps | 162.4 / 181.2 ps | sign-off |
 | Fanout, partition / top | at most 32 | 28 / 32 at the top's clock root buffer | sign-off |
-| Clock slew, partition / top, TT | at most 60 ps | 40.5 / 44.6 ps | sign-off |
-| Port register skew, partition / top, SS | within 50 ps of the mean | 8.8 / 40.2 ps | sign-off |
-| Flat timing, func, SS / FF | 0 or more | setup +18.0 / +242.9 ps, hold +25.6 / +10.0 ps | `make flat-timing` |
-| Flat timing, shift, SS / FF | 0 or more | setup +585.1 / +1,720.2 ps, hold +25.6 / +10.0 ps | `make flat-timing` |
-| core_clk insertion through the hierarchy | at most 595 ps | 579.0 ps | `make flat-timing` |
-| core_clk skew at unscheduled flops | 100 ps | 88.5 ps | `make flat-timing` |
-| cfg_clk insertion | at most 420 ps | 211.2 ps | `make flat-timing` |
-| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 1.8 ps later | `make flat-timing` |
-| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 9.0 ps, 158.6 ps | `make flat-timing` |
+| Clock slew at register clock pins, partition / top, TT | at most 60 ps | 40.5 / 42.3 ps | sign-off |
+| Slew at every pin against the constraints (clock paths 80 ps, data 200 ps), both levels flat, SS / TT / FF, both modes | within the limit | **SS: 1 pin over, clkbuf_10_6__f__016277_/A at 81.1 ps (miss)**; TT: 77.4 ps at that pin; FF: 75.7 ps | `make flat-timing` |
+| Port register skew, partition / top, SS | within 50 ps of the mean | 8.8 / 40.1 ps | sign-off |
+| Flat timing, func, SS / TT / FF | 0 or more | setup +35.4 / +154.7 / +218.6 ps, hold +20.7 / +4.0 / **-9.0 ps at drain_data[26], 35 endpoints (miss)** | `make flat-timing` |
+| Flat timing, shift, SS / TT / FF | 0 or more | setup +662.6 / +1,323.4 / +1,694.8 ps, hold +14.7 / +0.3 / **-7.9 ps at drain_data[26], 35 endpoints (miss)** | `make flat-timing` |
+| core_clk insertion through the hierarchy | at most 595 ps | 593.1 ps | `make flat-timing` |
+| core_clk skew at unscheduled flops | 100 ps | **101.7 ps (miss)** | `make flat-timing` |
+| cfg_clk insertion | at most 420 ps | 207.1 ps | `make flat-timing` |
+| cfg_clk against core_clk at the top's flops | within 50 ps (plan) | 0.7 ps later | `make flat-timing` |
+| rx_clk skew and insertion in each partition | 80 ps, 350 ps | at most 9.0 ps, 158.1 ps | `make flat-timing` |
 | Scheduled offsets, partition F2 (+50 ps) | within 15 ps, at most 120 ps | +47.9 to +48.7 ps | `make offsets-fhrx_port` |
-| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -89.7 to -72.8 ps | `make skew-schedule` |
-| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +55.5 to +69.9 ps | `make skew-schedule` |
-| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -51.7 to -39.5 ps | `make skew-schedule` |
-| Hold buffers, partition / top | under 8% / 10% of cell area | 5.44% / 6.21% | `make area-fhrx_port`, `area-fhrx` |
-| SLVT share, partition / top | at most 28% | 0.6% / 1.2% | `make area-fhrx_port`, `area-fhrx` |
+| Scheduled offsets, SRAM clocks (-80 ps) | within 15 ps | -88.1 to -72.6 ps | `make skew-schedule` |
+| Scheduled offsets, bank arbiter (+60 ps) | within 15 ps | +51.4 to +71.1 ps | `make skew-schedule` |
+| Scheduled offsets, tracker bitmap (-40 ps) | within 15 ps | -43.7 to -32.1 ps | `make skew-schedule` |
+| Hold buffers, partition / top | under 8% / 10% of cell area | 5.44% / 5.49% | `make area-fhrx_port`, `area-fhrx` |
+| SLVT share, partition / top | at most 28% | 0.6% / 1.7% | `make area-fhrx_port`, `area-fhrx` |
 | Partition utilization | 58% | 57.7% | `make area-fhrx_port` |
 | Top plain channels | at most 12 µm | 5.67 µm | `make area-fhrx` |
 | Die area, partition / top | at most 7,350 / 273,100 µm² | 7,334.2 / 272,957.1 µm² | sign-off, goals |
-| Static IR drop, partition / top | 0.5% / 1.5% | 0.081% / 0.61% VDD, 0.57% VSS | sign-off |
-| Power on the workload, TT | | 5.84 mW a partition; 144.34 mW for the block | sign-off |
+| Static IR drop, partition / top | 0.5% / 1.5% | 0.081% / 0.56% VDD, 0.58% VSS | sign-off |
+| Power on the workload, TT | | 5.84 mW a partition; 144.16 mW for the block | sign-off |
 | DRC and LVS, partition / top | clean | clean / 0 DRC violations, LVS clean | sign-off |
-| Placed cells, both levels | about 202,000 (estimate) | 273,829 (8 x 24,823 + 75,245), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
+| Placed cells, both levels | about 202,000 (estimate) | 272,958 (8 x 24,823 + 74,374), planned size corrected to about 275,000 (open) | `make cell-budget`, the plan, Cell count |
 | Partition cells at synthesis | first estimate 23,000; the limits' 46,000 is twice that, sign-off allows 69,000 | 19,291 (19,021 without buffers and ties) | sign-off, size |
 | Top's own cells at synthesis | first estimate 18,000; the limits' 36,000 is twice that, sign-off allows 54,000 | 46,282 without buffers and ties (46,771 in all), over twice the estimate | sign-off, size |
 | Drained REs per cycle (workload run) | at least 2.0 | 2.000 | bench, `+test=workload` |
@@ -99,6 +102,7 @@ setup uncertainty.
 | Line and branch coverage | 90% | partition 98.3% and 96.4%; top 98.9% and 97.3% | sign-off, coverage |
 | Scan shift through every chain | every chain | 4 chains of the partition, 36 of the top | `make port-scan-sim`, `top-scan-sim` |
 | Four-state check after reset | nothing unknown, every partition register at its reset value | 0 of 15 control outputs over 4,000 cycles; 336 partition register reads at 0 from a power-up state with a captured write | `make four-state` |
+| Partition registers after reset from random power-up states | every register at its reset value | 336 reads at 0 from each of 8 random starts in two states | `make random-start` (in CI) |
 | Hand-off timing models against their netlists | within 5 ps or 5% | within it at every figure | `make handoff-models` |
 | Hand-off timing models against flat timing | within 5 ps or 5% | within it at every figure; closest the fast clock to output at cfg_ack of u_port0, +6.4 ps against 9.3 ps | `make handoff-models-flat` |
 
@@ -108,7 +112,7 @@ same layouts. The flat shift setup at SS is scan_clk's own group.
 
 Open, each in signoff/pending with its figure and cause:
 
-- The total placed cell count, 273,829 against the estimate of about
+- The total placed cell count, 272,958 against the estimate of about
   202,000, whose breakdown by unit and by the cells the layout adds stands
   in the plan (Cell count), which corrects the planned size to about
   275,000.
@@ -124,33 +128,64 @@ Open, each in signoff/pending with its figure and cause:
   rec_valid is asserted, because the flow stage uses the slot only in a
   valid header record, as read from rtl/port_flow.sv.
 
-The three own checks that missed on the previous layout (the core_clk
-insertion, the tracker bitmap group and the fast model at `cfg_ack`) were
-closed by the flow changes of runs/2026-12-23-clock-closure.rst; a first
-trial against the insertion, which changed the partition's timing views
-instead, is in runs/2026-12-23-insertion-trial.rst and is not used.
+## Known issues
+
+These are misses of limits that the sign-off command does not judge. They
+are listed here and not in signoff/pending. Figures come from flat timing
+of both levels on sign-off's parasitics (`make flat-timing`,
+runs/2026-12-24-clock-slew.rst).
+
+- **fhrx:electrical:slew/func/SS** and **fhrx:electrical:slew/shift/SS**:
+  1 pin over the constraints' 80 ps on clock paths,
+  `clkbuf_10_6__f__016277_/A` at 81.1 ps (1.1 ps over). Open. That buffer
+  feeds the four flops of the divider's reset synchronizer, which the
+  placer put in the west margin beside `u_port2`, together with the
+  divider and the cfg_clk mux; its driver stands 125 µm east, on the other
+  side of the partition, where no cell can stand between. The repair gives
+  the driver BUFx24, and the wire runs on M6 and M7. The same pin read
+  81.5 ps on the previous layout and 71.9 ps on a trial layout of this
+  session with the same wire, whose neighbours differed; an LVT-to-SLVT
+  swap of the driver, timed on this layout, would give 79.8 ps and was not
+  taken. A lasting fix places the divider group near the core_clk root.
+- **fhrx:electrical:slew/func/TT** and **fhrx:electrical:slew/shift/TT**:
+  closed, 77.4 ps at the same pin (80 ps). The other pin of the report,
+  `clkbuf_leaf_1__016277_/A` (91.6 ps at SS before), reads 46.0 ps.
+- core_clk skew at unscheduled flops, 101.7 ps against 100 ps. Open. The
+  latest flops are inside `u_port0` (its core_clk pin at 417.2 ps against
+  376.9 ps at `u_port6`); the earliest are the top's, at 491.4 ps.
+- Flat hold at FF, -9.0 ps (func) and -7.9 ps (shift), worst at the output
+  `drain_data[26]`, 35 failing endpoints in each mode. Open. The top's own
+  sign-off reads that output's hold at FF at +32.9 ps; the cause of the
+  difference was not traced.
+
+The layout of commit 66154f4, rebuilt from an empty build folder this
+session, gives on sign-off's parasitics of this session: clock-path slew
+91.7 ps, core_clk insertion 611.2 ps, skew 110.9 ps and flat hold at FF
+-7.1 ps, where runs/2026-12-23-clock-closure.rst read 579.0 ps, 88.5 ps and
++10.0 ps on the layout of its own build folder; the difference was not
+traced.
 
 Near their bars, with margin less than 10%: the core_clk insertion through
-the hierarchy at 579.0 ps of 595 ps, the top's clock tree root buffer at a
+the hierarchy at 593.1 ps of 595 ps, the top's clock tree root buffer at a
 fanout of 32 (the top's placement and tree keep sign-off's own limit of 32,
 while the flow's repair of logic works to 28), the partition's utilization
-at 57.7% of its specified 58%, the top's die area, and hold at FF, about
-10 ps at both levels (the flow's 10 ps margin; 10.0 ps in flat timing).
-Within 20%: the core_clk skew at unscheduled flops, 88.5 of 100 ps, and
-the top's port register skew, 40.2 of 50 ps, whose earliest port registers
-are those of the drain port.
+at 57.7% of its specified 58%, the top's die area, hold at FF, about 10 ps
+at both levels in sign-off, and flat hold at TT, +4.0 ps (func) and
++0.3 ps (shift). Within 20%: the top's port register skew, 40.1 of 50 ps,
+whose earliest port registers are those of the drain port.
 
 ## Building
 
 The test command is `make ci`, which continuous integration runs on every
 landing: the lock, design, bench, mutants and coverage of both levels, the
 partition through placement with its checks and its equivalence proof,
-early sign-off runs of both levels, and the proofs that two surviving
-mutants are equivalent (`make mutant-proof`). `make model` runs the reference models
+early sign-off runs of both levels, the proofs that two surviving
+mutants are equivalent (`make mutant-proof`), and the partition registers
+after reset from eight random power-up states (`make random-start`). `make model` runs the reference models
 (outside CI). `make signoff` rebuilds both levels from the checkout to GDS
 with their views, runs the sign-off command on each level with `--record`
 at `-j 14`, which writes the figures into runs/signoff.csv, and then our own
-checks: scan shift through every chain of both levels, the four-state check,
+checks: scan shift through every chain of both levels, the four-state and random-start checks,
 scheduled offsets and the skew schedule tables, hold-buffer area by group,
 SLVT share, utilization and channel widths, flat timing, the mutant proofs
 and the cell budget, each with its damaged-input case. Last it builds the
