@@ -34,3 +34,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-22-rtl-mends (new layout from the mended RTL; own checks miss core_clk insertion and the tracker group),fhrx,signoff,0.044,0.000,0.010,,0,10285
 2026-12-23-clock-closure (output buffers beside their pins; tree unchanged; SIGNOFF PASS),fhrx_port,signoff,0.118,0.000,0.012,,0,3986
 2026-12-23-clock-closure (divider branch buffer; cfg_clk tree rebuilt; SIGNOFF PASS; every own check passes),fhrx,signoff,0.020,0.000,0.010,,0,10404
+2026-12-24-clock-slew (clock slew repair; SIGNOFF PASS; flat timing misses clock-path slew 81.1 ps at one pin at SS, skew 101.7 ps and FF hold -9.0 ps),fhrx,signoff,0.051,0.000,0.010,,0,10309
