@@ -96,10 +96,17 @@ figures equal those in runs/signoff.csv. The top was then laid out again
 from its clock tree on commit 4b70ab3 (``make top-final top-views``); the
 partition, redone from its clock tree because its flow reads the changed
 ``skew_schedule.tcl``, came out with the same DEF, GDS and views (same
-checksums). The top's whole run ran with ``--record`` at ``-j 14``. Our
-own checks ran as ``make signoff`` runs them, target by target: those that
-need no sign-off parasitics while the top's run went on, flat timing and
-the hand-off after it.
+checksums). Two trial layouts with earlier forms of the repair came
+first. In the first, the schedule's second pass only grew tree buffers, and
+the tracker bitmap group fell to -59.5 ps (the skew schedule check failed);
+the second ran the schedule's rounds again after that pass, which still
+moved no buffer, and on sign-off's parasitics read 77.0 ps at
+``clkbuf_leaf_1__016277_``, 71.9 ps at ``clkbuf_10_6__f__016277_``, but
+601.7 ps of insertion and 112.6 ps of skew; neither is used. The top's
+whole run on commit 4b70ab3's layout ran with ``--record`` at ``-j 14``.
+Our own checks ran as ``make signoff`` runs them, target by target: those
+that need no sign-off parasitics while the top's run went on, flat timing
+once its parasitics were written, and the hand-off after the run.
 
 For comparison, sign-off's parasitics of the layout of commit 66154f4 were
 extracted this session (``signoff run --only parasitics``), and flat
