@@ -529,3 +529,7 @@ Open items in signoff/pending:
      - Argued unreachable at 1.0 GHz, not proved.
    * - Mutants 10 and 110 (input FIFO entry clock gates)
      - Argued equivalent within the specification, not proved.
+   * - Flat core_clk skew (flat_core_clk_skew)
+     - 101.7 ps against 100 ps.
+   * - Flat hold at FF (flat_hold_ff)
+     - -9.0 ps (func) and -7.9 ps (shift) at ``drain_data[26]``.

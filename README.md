@@ -130,8 +130,10 @@ Open, each in signoff/pending with its figure and cause:
 
 ## Known issues
 
-These are misses of limits that the sign-off command does not judge. They
-are listed here and not in signoff/pending. Figures come from flat timing
+These are misses of limits that the sign-off command does not judge. The
+two slew items stay here by their names and not in signoff/pending; the
+skew and hold misses also stand in signoff/pending (flat_core_clk_skew,
+flat_hold_ff) with their figures and causes. Figures come from flat timing
 of both levels on sign-off's parasitics (`make flat-timing`,
 runs/2026-12-24-clock-slew.rst).
 
