@@ -28,9 +28,9 @@ Since then four RTL faults have been mended (a stray register write at
 power-up, a frame taken from inside another after an rx reset, and the
 late-data events of frames without sections), and both levels have been
 laid out again from the mended RTL, with changes to the flow's clock trees
-and output buffers, and signed off. The top has since been laid out once
-more, with a slew repair of its clock tree, and signed off. The Status
-below is of this checkout, not of the release.
+and output buffers, and passed the sign-off command. The top has since been
+laid out once more, with a slew repair of its clock tree, and passes it. The
+Status below is of this checkout, not of the release.
 
 For the chip team: the integration notes, doc/integration.rst, and the skew
 schedule, doc/skew_schedule.rst. The hand-off views (GDS, LEF, Liberty at
@@ -44,11 +44,12 @@ in the build folder).
 
 Both levels are laid out to GDS from this checkout, the partition
 `fhrx_port` at 117.50 x 59.13 µm of core (119.66 x 61.29 µm die) and the top
-`fhrx` at 510.84 x 534.33 µm, and both are signed off (SIGNOFF PASS, the
-partition with 27 checks passed and the top with 29). One of our own
-checks, flat timing, misses on this layout in three places: slew against
-the constraints' clock-path limit at one pin at SS, core_clk skew, and
-hold at FF (Known issues below); every other own check passes. Every figure below comes from
+`fhrx` at 510.84 x 534.33 µm, and both pass the sign-off command (SIGNOFF
+PASS, the partition with 27 checks passed and the top with 29). The design
+is not signed off, because flat timing, one of our own checks, misses in
+three places (Known issues below): slew against the constraints'
+clock-path limit at one pin at SS, core_clk skew, and hold at FF; every
+other own check passes. Every figure below comes from
 runs/2026-12-24-clock-slew.rst: the RTL of commit b86eab4, the partition
 laid out on commit 57ec0cd (the same DEF as on commit 4b70ab3) and the top
 on commit 4b70ab3, the sign-off runs of both levels on those layouts, and
@@ -202,8 +203,9 @@ Build output goes to `build/`, which may be a link to a cache folder.
 The project needs, beside the OpenROAD flow scripts and the ASAP7 platform
 that they carry:
 
-- the machine's `signoff` command, which is the project's sign-off: only its
-  SIGNOFF PASS counts as signed off;
+- the machine's `signoff` command, which is the project's sign-off: the
+  design is signed off when it gives SIGNOFF PASS at both levels and our own
+  checks pass;
 - the team's synthesis, layout, simulation and equivalence programs, named
   with their versions and steps in tools/README.rst;
 - Verilator for the testbench, and Rumur (Debian package `rumur`) for the
